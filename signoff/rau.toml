@@ -109,6 +109,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# AHB-Lite inputs that the register map does not need, and read-data bits
+# that no register of the map sets (the interface manual, section Registers)
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]", "ahb_wdata[10]", "ahb_wdata[11]", "ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "HBURST and HPROT carry nothing that a slave of single word registers uses; HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY; the widest writable register, an offset word, has 10 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_rdata[10]", "ahb_rdata[11]", "ahb_rdata[12]", "ahb_rdata[13]", "ahb_rdata[14]", "ahb_rdata[15]", "ahb_rdata[17]", "ahb_rdata[18]", "ahb_rdata[19]", "ahb_rdata[20]", "ahb_rdata[21]", "ahb_rdata[23]", "ahb_rdata[24]", "ahb_rdata[26]", "ahb_rdata[27]", "ahb_rdata[29]", "ahb_rdata[31]"]
+reason = "above bit 9 only the identification word (0x5241_0104 at 4 products) sets read data, and these are its zero bits; status reads 0 above bit 2 and an offset word above bit 9"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn", "fb_rst_n"]
