@@ -13,9 +13,7 @@ set leaf_slew 50.0
 set leaf_skew 20.0
 
 # port registers may lie this far before the mean arrival of all the top's
-# registers, well short of the 5% of the period that sign-off allows,
-# since the fill port runs straight into the prefix partition and has no
-# room for hold buffers
+# registers, well short of the 5% of the period that sign-off allows
 set port_offset 10.0
 
 proc microns {value} {
@@ -78,19 +76,14 @@ proc lay_trunk {pins points} {
   return $buffer
 }
 
-# partitions: clk pins, and their own insertion delay from the slow and
-# fast views, at their sharpest clock edge
+# partitions: clk pins, and their own insertion delay at the slow and
+# fast corners, the mean arrival at their registers from the clk pin as
+# measured on each routed partition (flow/insertion.tcl); the views' longest
+# clock path, by which the top was first balanced, lies 11 ps (lane) and
+# 20 ps (prefix) over that mean at the slow corner
+source $::env(PARTITION_INSERTION)
 proc view_insertion {master {corner SLOW}} {
-  foreach view $::env(VIEWS_$corner) {
-    set file [open $view]
-    set text [read $file]
-    close $file
-    if {![regexp "cell *\\(\"?$master\"?\\)" $text]} continue
-    if {[regexp {max_clock_tree_path;[^\}]*cell_rise\([^)]*\) \{[^\}]*?values\("([-0-9.eE]+)} $text -> value]} {
-      return $value
-    }
-  }
-  return 0.0
+  dict get $::partition_insertion $master [string tolower $corner]
 }
 
 set partitions {}
@@ -436,6 +429,69 @@ proc tier {key} {
   expr {[dict exists $::partitions $key] ? "late" : [lindex $key 1]}
 }
 
+# clock gates of one tap: the trees behind them differ, and the candidate
+# buffer's registers came 74 to 135 ps after their gates' clock pins, which
+# no tap delay mends. Gates whose registers come early against the upper
+# quartile of the tap get small steps in front of their clock pin, in two
+# rounds, the second with the step measured in the first
+proc gated_registers {gate} {
+  clock_sinks [output_net $gate]
+}
+
+proc tap_gates {tap} {
+  set found {}
+  foreach pin [get_pins -of_objects [output_net $tap] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_clock_gate $cell]} {
+      lappend found $cell
+    } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend found {*}[tap_gates $cell]
+    }
+  }
+  return $found
+}
+
+proc gate_arrival {gate} {
+  mean [lmap pin [gated_registers $gate] {clock_arrival $pin}]
+}
+
+set gate_step_cell BUFx2_ASAP7_75t_R
+set gate_step 16.0
+set gate_steps 0
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set moved {}
+  dict for {key tap} $taps {
+    if {[dict exists $partitions $key] || [lindex $key 2] ne "gates"} continue
+    set gates [tap_gates $tap]
+    if {[llength $gates] < 2} continue
+    set times [lmap gate $gates {gate_arrival $gate}]
+    set aim [lindex [lsort -real $times] [expr {int(0.75 * ([llength $times] - 1))}]]
+    foreach gate $gates time $times {
+      set count [expr {int(floor(($aim - $time) / $gate_step + 0.5))}]
+      if {$count <= 0} continue
+      set clock_pin [get_pins [get_full_name $gate]/CLK]
+      lassign [pin_location $clock_pin] x y
+      for {set index 0} {$index < $count} {incr index} {
+        add_clock_buffer $clock_pin [list $x $y] $gate_step_cell gate
+      }
+      dict set moved [get_full_name $gate] [list $time $count]
+      incr gate_steps $count
+    }
+  }
+  if {![dict size $moved]} break
+  detailed_placement
+  estimate_parasitics -placement
+  set gains {}
+  dict for {name values} $moved {
+    lassign $values time count
+    lappend gains [expr {([gate_arrival [get_cells $name]] - $time) / $count}]
+  }
+  set gate_step [expr {max(4.0, [mean $gains])}]
+  puts [format "clock: gate round %d, %d gates delayed, %.1f ps a step" $round [dict size $moved] $gate_step]
+}
+puts "clock: $gate_steps steps in front of clock gates"
+
 set arrival [arrivals]
 dict for {key time} $arrival {
   puts [format "clock: %s arrives at %.1f ps before delay" $key $time]
@@ -482,23 +538,25 @@ while {$floor < $latest && [port_gap [aims_at $floor]] > $port_offset} {
 }
 set aims [aims_at $floor]
 
-# a group that only captures from input ports, such as the first feature
-# bus stage, is clocked a little after the others, which gives its inputs
-# and the enables of its clock gates that much more time
-set capture_lag 25.0
+# a group of registers that only captures from input ports, such as the
+# first feature bus stage, is clocked a little after the others, which
+# gives its inputs that much more time. The lag is kept small, since a
+# small group can also come up to half a delay step late once routed: at
+# 25 ps the candidate buffer's staging registers came 52 ps after the mean
+# arrival, past sign-off's port skew of 5% of the period. Groups of clock
+# gates keep their aim, since their registers spread within one tap
+set capture_lag 12.0
 dict for {key pins} $registers_of {
-  if {![dict exists $partitions $key] && [lindex $key 3] eq "capture"} {
+  if {![dict exists $partitions $key] && [lindex $key 3] eq "capture" && [lindex $key 2] eq "registers"} {
     dict set aims $key [expr {[dict get $aims $key] + $capture_lag}]
   }
 }
 
-# a partition that ports reach straight, with no room for hold cells on
-# the way, is clocked a little ahead, out of the setup time that its short
+# the fill port's fence holds its buffers and no hold cell, so the prefix
+# partition is clocked a little ahead, out of the setup time that its short
 # wires leave
-set straight_lead 20.0
-foreach name [dict keys $straight_partitions] {
-  dict set aims $name [expr {[dict get $aims $name] - $straight_lead}]
-}
+set fill_lead 20.0
+dict set aims $prefix [expr {[dict get $aims $prefix] - $fill_lead}]
 puts [format "clock: early tier from %.1f ps, late tier at %.1f ps, port registers within %.1f ps of the mean" \
   $floor [tcl::mathfunc::max {*}[dict values $aims]] [port_gap $aims]]
 

@@ -5,6 +5,8 @@
 # is measured on the placement estimate, which the tree was balanced on,
 # and on the global routes; a tap that drifts later than the registers'
 # mean drift loses as many steps as make up the difference
+source $::env(PARTITION_INSERTION)
+
 proc trim_output_net {cell} {
   get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]
 }
@@ -104,6 +106,29 @@ proc trim_delay_steps {planned} {
   }
   puts [format "clock: registers drift %.1f ps on the global routes, a step takes %.1f ps; %d steps off" \
     $drift $step [llength $removed]]
+
+  # partitions: their clk pin on the global routes plus their measured
+  # insertion, against the mean of the top's registers there; reported
+  # only, since a step added in front of them turned some 1,500 paths into
+  # their pins into hold misses, whose buffers overflowed revision B's
+  # global routes
+  set top_total 0.0
+  set top_count 0
+  dict for {tap values} $routed {
+    lassign $values time count
+    set top_total [expr {$top_total + $time * $count}]
+    incr top_count $count
+  }
+  set top_mean [expr {$top_total / max(1, $top_count)}]
+  set block [ord::get_db_block]
+  dict for {tap values} $routed {
+    if {[lindex $values 1]} continue
+    set pin [lindex [trim_sinks [trim_output_net [get_cells $tap]]] 0]
+    set master [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] getName]
+    set arrival [expr {[lindex $values 0] + [dict get $::partition_insertion $master slow]}]
+    puts [format "clock: %s (%s) arrives at %.1f ps on the global routes, the top's registers at %.1f ps" \
+      $tap $master $arrival $top_mean]
+  }
   # the resizer keeps clock buffers, so each step goes by hand: its loads
   # join its input net
   set block [ord::get_db_block]

@@ -3,66 +3,64 @@ source flow/load_top.tcl
 set_opt_config -area_per_period $area_per_period
 estimate_parasitics -placement
 
-# ports whose pin stands right over a partition's pin, such as the fill
-# port over the prefix partition, keep no buffer: with no rows between the
-# die edge and the partition, placement puts them far off in the top's
-# regions
+# every port that switches gets a buffer of its own, which sign-off asks
+# for; those of the fill port stand in the rows between the north edge and
+# the prefix partition, right under their pins
+buffer_ports -inputs -outputs
 set block [ord::get_db_block]
-proc center_of {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# the buffers between an input port and the one partition pin that it
-# feeds, and that pin; nothing if the port feeds anything else
-proc straight_path {port} {
-  set found {}
-  set net [get_nets -of_objects $port]
-  while {1} {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] != 1} {
-      return {}
-    }
-    set cell [get_cells -of_objects $loads]
-    if {[get_property $cell is_macro]} {
-      return [list $found $loads]
-    }
-    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      return {}
-    }
-    lappend found $cell
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+set strip [$block findRegion fill_strip]
+set fill_buffers 0
+foreach port [get_ports {pf_*}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    $strip addInst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    incr fill_buffers
   }
 }
+puts "ports: $fill_buffers fill port buffers in the strip"
+detailed_placement
 
-set reach [expr {10 * [$block getDbUnitsPerMicron]}]
-set straight {}
-set straight_ports {}
-set straight_partitions {}
-foreach port [all_inputs] {
-  set path [straight_path $port]
-  if {![llength $path]} continue
-  lassign $path buffers pin
-  lassign [center_of [[$block findBTerm [get_full_name $port]] getBBox]] x y
-  set partition [get_full_name [get_cells -of_objects $pin]]
-  set name [string range [get_full_name $pin] [string length $partition/] end]
-  set iterm [[$block findInst $partition] findITerm $name]
-  lassign [center_of [$iterm getBBox]] px py
-  if {abs($px - $x) + abs($py - $y) > $reach} continue
-  lappend straight {*}$buffers
-  lappend straight_ports $port
-  dict set straight_partitions $partition 1
+# the placed fill port buffers stay where they are, and a hard blockage
+# keeps every later cell out of the strip: repair buffers join no fence,
+# and in revision B the ones that the legalizer put there overflowed its
+# routing
+foreach inst [$strip getRegionInsts] {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
 }
-if {[llength $straight]} {
-  remove_buffers $straight
-}
-foreach port $straight_ports {
-  set_dont_touch [get_nets -of_objects $port]
-}
-puts "ports: [llength $straight] buffers taken off [llength $straight_ports] ports over [dict keys $straight_partitions]"
 
-# every other port that switches gets a buffer of its own, which sign-off
-# asks for; the straight ports keep none under dont_touch
-buffer_ports -inputs -outputs
+# the blockages cover each row's free stretches, since the placement check
+# refuses the taps and port buffers under one. A window of open sites at
+# the strip's middle, for repeaters of the nets that run along it, drew more
+# nets into the strip: 25 pins broke the slew limit in revision A where 2
+# had without it
+set strip_box [lindex [$strip getBoundaries] 0]
+set strip_blockages 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < [$strip_box yMin] || [$row_box yMax] > [$strip_box yMax]} continue
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} continue
+    if {[$box xMax] <= [$strip_box xMin] || [$box xMin] >= [$strip_box xMax]} continue
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+  set x [$strip_box xMin]
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span from to
+    if {$from > $x} {
+      odb::dbBlockage_create $block $x [$row_box yMin] $from [$row_box yMax]
+      incr strip_blockages
+    }
+    set x [expr {max($x, $to)}]
+  }
+  if {$x < [$strip_box xMax]} {
+    odb::dbBlockage_create $block $x [$row_box yMin] [$strip_box xMax] [$row_box yMax]
+    incr strip_blockages
+  }
+}
+puts "ports: $strip_blockages blockages over the strip's free sites"
 
 source flow/clock_top.tcl
 
@@ -77,7 +75,7 @@ report_clock_latency -scenes fast >> $results/cts_latency.rpt
 # slew and load after the tree, scan_en included, then setup at the slow
 # corner and hold at both, with some hold in hand for the coupling and
 # extraction to come
-repair_design -case_ports
+repair_design -case_ports -slew_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10.0

@@ -13,7 +13,14 @@ partition_libs = $(foreach block,$(PARTITIONS),$(call partition_view,$(block),_$
 partition_lefs = $(foreach block,$(PARTITIONS),$(call partition_view,$(block),.lef,.lef))
 partition_gds = $(wildcard $(foreach block,$(PARTITIONS),$(call results,$(block))/views/$(block).gds))
 
+# each partition's clock insertion at the slow and fast corners, the mean
+# arrival at its registers measured on its routed layout, which the top's
+# tree is balanced to
+partition_insertion = $(top_results)/partition_insertion.tcl
+partition_pin_slew = 30.0
+
 top_env = DESIGN=$(TOP) REVISION=$(REVISION) RESULTS=$(top_results) ROUTER_SETTINGS=$(ROUTER_SETTINGS) \
+  PARTITION_INSERTION=$(partition_insertion) \
   RUN_TABLE=runs/table.csv COMMIT=$(shell git rev-parse --short HEAD) \
   VIEWS_SLOW="$(call partition_libs,slow)" VIEWS_TYPICAL="$(call partition_libs,typical)" \
   VIEWS_FAST="$(call partition_libs,fast)"
@@ -37,10 +44,24 @@ gds-$(TOP): $(top_results)/final.gds
 views-$(TOP): $(top_results)/views/$(TOP)_fast.lib
 layout-$(TOP): gds-$(TOP) views-$(TOP)
 
-$(top_results)/cts.odb: $(top_results)/place.odb flow/cts_top.tcl flow/clock_top.tcl $(top_scripts)
+$(partition_insertion): flow/insertion.tcl $(foreach block,$(PARTITIONS),$(call results,$(block))/views/$(block)_fast.lib)
+	@mkdir -p $(@D)
+	rm -f $@.new
+	for block in $(PARTITIONS); do \
+	  results=$(BUILD)/$${block}$(if $(filter b,$(REVISION)),_b); \
+	  if [ $$block = rau_lane ]; then results=$(BUILD)/$$block; fi; \
+	  for corner in slow fast; do \
+	    DESIGN=$$block RESULTS=$$results CORNER=$$corner MODEL_SDC=$$results/views/$${block}_model.sdc \
+	      PIN_SLEW=$(partition_pin_slew) OUT=$@.new $(PNR) flow/insertion.tcl \
+	      > $(top_results)/insertion_$${block}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	mv $@.new $@
+
+$(top_results)/cts.odb: $(top_results)/place.odb $(partition_insertion) flow/cts_top.tcl flow/clock_top.tcl $(top_scripts)
 	INPUT=$< CORNERS="slow fast" $(top_run) flow/cts_top.tcl > $(top_results)/cts.log 2>&1
 
-$(top_results)/grt.odb: $(top_results)/cts.odb flow/grt_top.tcl flow/clock_trim_top.tcl $(top_scripts)
+$(top_results)/grt.odb: $(top_results)/cts.odb $(partition_insertion) flow/grt_top.tcl flow/clock_trim_top.tcl $(top_scripts)
 	INPUT=$< CORNERS="slow fast" $(top_run) flow/grt_top.tcl > $(top_results)/grt.log 2>&1
 
 $(top_results)/route.odb: $(top_results)/grt.odb flow/route_top.tcl $(top_scripts)

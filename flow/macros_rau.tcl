@@ -23,10 +23,11 @@ foreach lane $lanes index {0 1 2 3} {
     -orientation [expr {$index < 2 ? "R0" : "MY"}] -exact
 }
 
-# the prefix partition sits against the north edge, with its edge pins on
-# the M6 tracks (0.064)
+# the prefix partition sits below a strip of rows along the north edge,
+# which holds the fill port's buffers, with its edge pins on the M6 tracks
+# (0.064)
 set prefix_x [expr {round(($die_width - $prefix_width) / 2 / 0.432) * 0.432}]
-set prefix_y [expr {floor(($die_height - $core_margin - $prefix_height) / 0.064) * 0.064}]
+set prefix_y [expr {floor(($die_height - $core_margin - $fill_strip - $prefix_height) / 0.064) * 0.064}]
 place_macro -macro_name $prefix -location [list $prefix_x $prefix_y] -orientation R0 -exact
 puts [format "channels: lanes %.2f um, middle %.2f um" $lane_channel \
   [expr {$prefix_y - $lane_y - $lane_height}]]

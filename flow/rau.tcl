@@ -2,12 +2,12 @@ set grid top
 set route_top M7
 
 # outline, about 3:1: the south channel, the lanes' row of 106.65 um, 12 um
-# of channel and the prefix partition's 96.12 um, in whole rows; revision B
-# gives the north 9.45 um (4.2%) to the neighbour
+# of channel, the prefix partition's 96.12 um and the fill strip, in whole
+# rows; revision B gives the north 9.45 um (4.1%) to the neighbour
 set die_width 699.03
-set die_height 227.61
+set die_height 229.77
 if {$revision eq "b"} {
-  set die_height 218.16
+  set die_height 220.32
 }
 set core_margin 1.08
 
@@ -15,6 +15,10 @@ set core_margin 1.08
 # follow from the outline
 set south_channel 10.8
 set row_halo 1.0
+
+# rows between the north edge and the prefix partition for the fill port's
+# buffers: four beyond the halo
+set fill_strip 2.16
 set place_density 0.5
 
 # cell area counts for little in the top's wide regions, so repairs may

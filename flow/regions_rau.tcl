@@ -46,3 +46,9 @@ set channel [list [expr {$prefix_x - 5.0}] [expr {$lane_y + $lane_height}] \
 set blockage [odb::dbBlockage_create $block {*}[lmap value $channel {expr {round($value * $micron)}}]]
 $blockage setSoft
 puts [format "blockage: middle channel from %.1f to %.1f um" [lindex $channel 0] [lindex $channel 2]]
+
+# the strip of rows over the prefix partition is fenced for the fill port's
+# buffers, which come with the clock tree and join it then: repair buffers
+# of other nets, whose wires run along the strip, crowded it in revision B
+region fill_strip [list $prefix_x [expr {$prefix_y + $prefix_height}] \
+  [expr {$prefix_x + $prefix_width}] [expr {$die_height - $core_margin}]] {}

@@ -61,7 +61,7 @@ flat-ir:
 	  --partition rau_lane $(FLAT_SOURCE)/rau_lane/final.def --partition rau_prefix $(FLAT_SOURCE)/rau_prefix/final.def \
 	  $(foreach vt,L R SL,--lef $(flat_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(flat_platform)/lef/fakeram_256x128.lef --lef $(flat_platform)/lef/fakeram7_64x256.lef \
-	  --sources signoff/rau.toml --out $(FLAT_DIR)/ir/flat.def
+	  --sources signoff/rau_bumps_a.toml --out $(FLAT_DIR)/ir/flat.def
 	OUT=$(FLAT_DIR)/ir FLAT_DEF=$(FLAT_DIR)/ir/flat.def POWER_TABLE=$(FLAT_DIR)/ir/power.tsv SUPPLY_VOLTS=$(FLAT_VOLTS) \
 	  LOGIC_SCALE="$(FLAT_LOGIC_SCALE)" $(PNR) scripts/flat_ir.tcl \
 	  > $(FLAT_DIR)/ir/ir.log 2>&1 || { tail -5 $(FLAT_DIR)/ir/ir.log; exit 1; }
