@@ -62,9 +62,16 @@ Power
 -----
 
 The unit's supply straps end on M9. Power and ground are fed from bumps on M9
-at a pitch of 50 um per rail. The static drop limit is the specification's
-2.5% per rail in total, shared as 1.5% in the top level and 1.0% in each
-partition.
+at a pitch of 50 um per rail, counted from the unit's south-west corner:
+``VDD`` at x = 25 + 50i um, y = 16.5 + 50j um, and ``VSS`` 25 um further in x
+and y. Two more ``VDD`` bumps stand over the prefix partition's centre line,
+at (350, 166.5) and (350, 216.5) um, each 25 um from the ``VSS`` bumps of that
+column, since the prefix partition draws 77.6 mW in about 150 by 96 um. A bump
+pad joins only the M9 straps of its own rail. Revision B keeps every bump
+that lies on its shorter outline.
+
+The static drop limit is the specification's 2.5% per rail in total, shared
+as 1.5% in the top level and 1.0% in each partition.
 
 Hand-off views
 --------------

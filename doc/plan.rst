@@ -286,6 +286,43 @@ Result link (lane to top)
   It gives at most 8 credits for a result and turns to the next lane only
   when all 8 beats have arrived.
 
+Floorplan and power grid
+------------------------
+
+The top is 699.03 um wide and 229.77 um high in revision A (220.32 um in
+revision B), with rows 1.08 um inside the die. The four lanes stand in a row
+above a 10.8 um south channel, with four gaps of 9.95 um between and beside
+them, and lanes 2 and 3 are mirrored so that their broadcast pins face the
+middle. The prefix partition is centred on the north edge, 11.84 um above the
+lanes. Between it and the north edge lies a strip of four rows that holds the
+fill port's buffers, one under each ``pf_*`` pin, each over the partition pin
+it drives. The strip's other sites are blocked, and its horizontal layers
+keep a twentieth of their tracks in the global route, so that east-west nets
+take the middle channel. The feature bus stages
+are fenced at 12 to 22% and 78 to 88% of the width in the north band, and the
+broadcast stages beside the prefix partition.
+
+==========  ==================================  ===============================
+layer       top                                 partitions
+==========  ==================================  ===============================
+M1, M2      rails on every row                  rails on every row
+M5          0.12 um, 5.4 um pitch               0.12 um, 5.4 um pitch
+M6          0.288 um, 5.4 um pitch              0.288 um, 5.4 um pitch (pins)
+M7          0.544 um, 10.8 um pitch; over       none
+            each partition a band of four
+            straps on its centre line
+M8          2.0 um, 6.0 um pitch                none
+M9          2.0 um, 10 um pitch, under the      none
+            bumps
+==========  ==================================  ===============================
+
+The drop analysis draws a hardened partition's whole current at the middle
+of its M6 pin straps. The M7 band over each partition's centre line and the
+densest M8 that the rule deck allows (2 um straps, 1 um apart) carry it
+there, and two extra ``VDD`` bumps over the prefix partition's centre line
+feed its 111 mA, which lies 25 um from the nearest ``VDD`` bump columns. The
+integration notes give the bump map.
+
 Clocks, resets and modes
 ------------------------
 
@@ -312,12 +349,15 @@ Clock trees
   one copy for each band of about 32 registers, so that each copy checks its
   enable against a clock nearly as late as its registers'.
 
-  The partitions' own insertion delay is read from their slow views (lane
-  213 ps, prefix 218 ps). Delay steps in front of the taps, each a trunk
-  buffer and 40 um of wire so that it changes between corners as the trunk
-  does, bring every
-  partition's registers and every group of the top's registers to one
-  arrival, which the latest branch sets: the first feature bus stage, whose
+  The partitions' own insertion delay is the mean clock arrival at their
+  registers, measured from the ``clk`` pin on each routed partition at a
+  pin slew of 30 ps (lane 199.9 ps, prefix 208.2 ps at the slow corner in
+  revision A). The views' longest clock path, 11 and 20 ps more, is not
+  used, since the top balanced to it left the partitions early. Delay
+  steps in front of the taps, each a trunk buffer and 40 um of wire so that
+  it changes between corners as the trunk does, bring every partition's
+  registers and every group of the top's registers to one arrival, which
+  the latest branch sets: the first feature bus stage, whose
   gate trees in the west fence lie about 400 um of trunk from the root. The
   port registers and both feature bus stages are on the shortest branches
   that reach them, and the rest of the top is delayed to them. At the slow
@@ -329,12 +369,24 @@ Clock trees
 
   * Registers that face a partition and no port meet the partitions'
     arrival. The top's other registers may come up to 10 ps earlier.
-  * A group that only captures from input ports, the first feature bus
-    stage, comes 25 ps later, which its inputs and the enables of its clock
-    gates need.
+  * A group of registers that only captures from input ports, the first
+    feature bus stage, comes 12 ps later, which its inputs need. Groups of
+    clock gates keep their aim, since the registers behind them spread
+    over up to 70 ps within one tap.
   * The prefix partition, whose fill pins stand right under the top's pins
-    with no row for a hold cell between them, is clocked 20 ps early, out of
-    the setup time that its 1 um of wire leaves.
+    with only the port buffers' strip of rows between them, is clocked
+    20 ps early, out of the setup time that its short wires leave.
+
+  The clock gates of one tap are balanced against each other before the
+  taps are. The trees behind them differ, and the candidate buffer's
+  registers came 74 to 135 ps after their gates' clock pins, so a gate
+  whose registers come early against the tap's upper quartile gets small
+  delay steps (a ``BUFx2``, about 24 ps) in front of its clock pin.
+
+  After global routing, a tap whose registers drift later than the mean
+  drift of the top's registers loses delay steps. The partitions' arrival
+  is reported there and not trimmed: a step in front of them turned about
+  1,500 paths into their pins into hold misses.
 
   ``hclk`` has a tree of its own from its pin on the west edge to the
   AHB-Lite registers. It crosses to ``clk`` only under bounded delays, so

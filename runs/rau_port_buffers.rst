@@ -16,27 +16,23 @@ earlier run (see the record of the middle channel).
 Rows for the fill port's buffers
 --------------------------------
 
-A strip of four rows between the north edge and the prefix partition
-(the outline 2.16 um higher) was tried, with the fill port's buffers in it
-and the prefix no longer clocked early:
+A first strip of four rows between the north edge and the prefix partition
+(the outline 2.16 um higher) held the fill port's buffers, but setup repair
+of the feature bus and of other long nets put some 450 buffers in its free
+sites, the only rows over the partition, and revision B's global route
+overflowed there by 3 to 4 tracks. A soft blockage and a fence did not keep
+them out, since repair buffers join no fence.
 
-=========================  ==========================  ==========================
-fill strip                 revision A                  revision B
-=========================  ==========================  ==========================
-cells in the strip         267 port buffers, 345       267 port buffers, 451
-                           repair buffers, 174 others  repair buffers, 244 others
-global route               no overflow                 overflow by 3 to 4 tracks
-                                                       in the strip (878 edges)
-after routing              +12.9 ps setup, +12.1 ps    not reached
-                           hold, no router violation
-=========================  ==========================  ==========================
+The strip now comes back with two changes:
 
-Setup repair of the feature bus and of other long nets placed its buffers
-in the strip, the only rows over the partition, and their wires ran along
-it. A soft blockage over the strip and, in a second run, a fence that only
-the port buffers joined, left the same cells there: the repairs' buffers
-join no fence and the legalizer took the strip's free sites. The strip was
-taken back, and the 266 ports stay open in the pending list.
+* Once placed, the fill port buffers are fixed and a hard blockage covers
+  every free stretch of the strip's rows (the placement check refuses fixed
+  cells under a blockage).
+* The global route keeps a twentieth of the tracks of M2, M4 and M6 over the
+  strip, so that east-west nets take the middle channel.
 
-A fix needs the strip kept for the fill port's buffers through every
-repair, for example by a hard blockage that is lifted for them alone.
+Sign-off's ``port_buffers`` then passes in revision A. Some nets still run
+along the strip, whose 150 um leave no room for a repeater: two of 160 to
+195 um broke the slew limit (0.368 ns against 0.32 ns, layout of 07:05).
+A window of open sites at the strip's middle for their repeaters drew more
+nets in, and 25 pins broke the limit (0.417 ns), so it was taken back.
