@@ -29,6 +29,18 @@ foreach inst [$strip getRegionInsts] {
   set_dont_touch [get_cells [$inst getName]]
 }
 
+# the fill port's nets keep their straight wires: a hold cell on one, which
+# can stand only beyond the strip, drew 100 um of wire out and back and cost
+# revision B 25 ps of setup; the prefix partition's early clock covers hold
+foreach port [get_ports {pf_*}] {
+  set_dont_touch [get_nets -of_objects $port]
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+}
+
 # the blockages cover each row's free stretches, since the placement check
 # refuses the taps and port buffers under one. A window of open sites at
 # the strip's middle, for repeaters of the nets that run along it, drew more
