@@ -1,6 +1,20 @@
 set ::clock_tree_built 1
 source flow/load_top.tcl
 
+# the strip's blockages go first: its rows need fill cells too, or the
+# port buffers' n-wells reach no tap
+set block [ord::get_db_block]
+set strip [lindex [[$block findRegion fill_strip] getBoundaries] 0]
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] || [$box yMin] < [$strip yMin] || [$box yMax] > [$strip yMax]} continue
+  if {[$box xMin] < [$strip xMin] || [$box xMax] > [$strip xMax]} continue
+  odb::dbBlockage_destroy $blockage
+  incr lifted
+}
+puts "fill: $lifted blockages over the strip lifted"
+
 # fill cells of each threshold voltage close the rows beside cells of
 # their own implant; the router's check then reads the die again
 filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
