@@ -3,20 +3,20 @@ rau-a,bench_lane_products,4
 rau-a,bench_tile_cycles,65876
 rau-a,bench_tile_end_ns,59951.1
 rau-a,bench_tile_start_ns,1189.7
-rau-a,cell_area_um2,3918.13
-rau-a,core_area_um2,157109
-rau-a,die_area_um2,159106
+rau-a,cell_area_um2,4065.74
+rau-a,core_area_um2,158615
+rau-a,die_area_um2,160616
 rau-a,excepted_endpoints,756
 rau-a,exceptions,16
-rau-a,hold_slack_ns,0.00822
+rau-a,hold_slack_ns,0.009729
 rau-a,max_delays_ns,0.8928
 rau-a,period_ns,0.8928
-rau-a,power_mw,242.012
-rau-a,setup_slack_ns,0.000654
+rau-a,power_mw,243.2
+rau-a,setup_slack_ns,0.013397
 rau-a,synth_cells,10390
 rau-a,tile_cycles_per_8_products,32938
 rau-a,timed_endpoints,21527
-rau-a,wire_length_um,679057
+rau-a,wire_length_um,672716
 rau_lane,bench_lane_products,4
 rau_lane,bench_tile_cycles,65876
 rau_lane,bench_tile_end_ns,59951.1

@@ -106,3 +106,16 @@ cts,37.0,189.6,0.0,0.0,18.6,10.0,-,-,3135.7,rau,a,d4a8b3e
 global_route,34.1,187.6,0.0,0.0,23.3,10.5,0,-,3643.7,rau,a,d4a8b3e
 detail_route,10.6,191.3,0.0,0.0,26.7,12.0,0,0,3918.1,rau,a,d4a8b3e
 final,10.6,191.3,0.0,0.0,26.7,12.0,0,0,3918.1,rau,a,d4a8b3e
+cts,28.2,190.0,0.0,0.0,19.5,10.0,-,-,3197.5,rau,b,de23854
+global_route,-207.1,78.1,-977.3,0.0,7.0,1.1,0,-,3354.2,rau,b,8c4ae0a
+detail_route,-25.6,142.7,-39.7,0.0,27.1,12.2,0,0,3738.8,rau,b,8c4ae0a
+final,-25.6,142.7,-39.7,0.0,27.1,12.2,0,0,3738.8,rau,b,8c4ae0a
+cts,28.2,190.0,0.0,0.0,19.5,8.3,-,-,3197.4,rau,b,8c4ae0a
+global_route,-309.2,1.0,-1825.4,0.0,20.1,5.4,0,-,3699.2,rau,b,8c4ae0a
+detail_route,9.8,173.2,0.0,0.0,30.9,10.7,0,0,3893.4,rau,b,8c4ae0a
+final,9.8,173.2,0.0,0.0,30.9,10.7,0,0,3893.4,rau,b,8c4ae0a
+cts,26.6,189.9,0.0,0.0,22.3,10.0,-,-,3266.4,rau,a,5a6b8f0
+global_route,27.5,175.6,0.0,0.0,17.7,10.1,0,-,3853.9,rau,a,5a6b8f0
+detail_route,10.2,192.6,0.0,0.0,27.5,12.1,0,0,4065.7,rau,a,5a6b8f0
+final,10.2,192.6,0.0,0.0,27.5,12.1,0,0,4065.7,rau,a,5a6b8f0
+final,9.8,173.2,0.0,0.0,30.9,10.7,0,0,3893.4,rau,b,5a6b8f0
