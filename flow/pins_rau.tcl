@@ -2,6 +2,31 @@ source flow/pins.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# the south row steps past only those vertical straps that reach the south
+# edge: in revision B two straps beside the wider prefix partition end in
+# the north strip, and counted, they moved 54 south pins one pitch away
+# from revision A's
+rename supply_spans die_supply_spans
+proc supply_spans {layer} {
+  set block [ord::get_db_block]
+  if {[[[$block getTech] findLayer $layer] getDirection] ne "VERTICAL"} {
+    return [die_supply_spans $layer]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {[[$block getDieArea] yMin] + 5 * $micron}]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box yMin] > $reach} continue
+        lappend spans [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+      }
+    }
+  }
+  return $spans
+}
+
 # the fill port runs straight down into the prefix partition: each pin
 # stands over the partition's own
 set prefix_inst [$block findInst $prefix]
