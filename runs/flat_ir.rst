@@ -107,3 +107,31 @@ power table stops ``flat_ir.tcl`` (``couldn't open`` the table),
 a top DEF that places no partition stops ``flat_def.py`` (``the top places
 none of the partitions rau_lane``), and a folder without voltage files
 gives ``0 passed, 2 failed``.
+
+Run on the final layouts
+------------------------
+
+Both runs were made again on the layouts of commit 5073dad, with the denser
+top grid (M8 2 um at 6 um pitch, an M7 band over each partition's centre
+line) and the bump map of the integration notes, two more VDD bumps over the
+prefix partition included::
+
+  default activity   FAIL  VDD worst 27.03 mV, 3.86% at u_lane3
+                     FAIL  VSS worst 26.30 mV, 3.76% at u_lane0
+  partitions scaled  PASS  VDD worst 11.48 mV, 1.64% at clk_root15936
+                     PASS  VSS worst 14.99 mV, 2.14% at clk_tap_3715973
+
+==========  =============  =============  ==============  ==============
+level       VDD, default   VSS, default   VDD, scaled     VSS, scaled
+==========  =============  =============  ==============  ==============
+top         1.69           2.40           1.64            2.14
+u_prefix    1.01           1.37           0.62            0.74
+u_lane0     3.57           3.76           0.61            0.69
+u_lane1     3.44           3.75           0.59            0.92
+u_lane2     3.74           3.54           0.64            0.93
+u_lane3     3.86           3.58           0.63            0.63
+==========  =============  =============  ==============  ==============
+
+The scaled run (``FLAT_LOGIC_SCALE="u_lane0 0.159 u_lane1 0.159 u_lane2
+0.159 u_lane3 0.159 u_prefix 0.37"``) stays an estimate for the reason
+above, and ``make signoff`` runs the default one, which fails.

@@ -184,3 +184,31 @@ Next
   Balance the trunk to the partitions' measured arrival (about 425 ps for the
   lanes and 404 ps for the prefix at the slow corner) rather than to the
   views' figure, and repair hold in a flat session.
+
+Run on the final layouts
+------------------------
+
+make flat-timing was run again on the layouts of commit 5073dad (revision A)
+and of the same scripts for revision B, after the partitions were balanced to
+their measured insertion and the fill port got its buffers. Setup passes in
+every mode and corner. Hold at the fast corner, which missed by 23.9 ps and
+18.7 ps, now misses by under 2 ps on one and two endpoints::
+
+  FAIL  hold/a/func/fast                 -0.0      -0.0     1   crossing 20.15
+  FAIL  hold/b/func/fast                 -1.1      -1.5     2   crossing -1.12
+  FAIL  hold/b/shift/fast                -1.1      -1.5     2   crossing -1.12
+  FAIL  skew/a/slow     1561 pairs, skew -135.7 to 100.1, worst beside the offset -115.7
+  FAIL  skew/b/slow     1561 pairs, skew -61.5 to 63.3, worst beside the offset +63.3
+
+The level means now lie within 40 ps of each other (revision A, slow corner:
+top 548.7 ps, prefix 484.5 ps, lanes 507.6 to 524.6 ps), against 90 ps
+before. The stated arrival figures of the plan (500, 440 and 300 ps) are
+from before and are missed by the top at the fast corner in A and by every
+level but the lanes 2 and 3 at the slow corner in B. The pair skew still
+misses 30 ps: its worst pairs start at single registers of the top whose
+small tap groups came late (``u_tile.tile_busy``, also the port skew of the
+top's own sign-off) and at the partitions' reset release registers. The
+flat sessions take each partition's ``clk`` net only from the top's side,
+so the wire inside a partition from its ``clk`` pin is missing here; the
+lane's measured insertion (199.9 ps at a 30 ps pin slew) lies 28 ps above
+what these sessions give it.
