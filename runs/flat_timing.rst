@@ -212,3 +212,17 @@ flat sessions take each partition's ``clk`` net only from the top's side,
 so the wire inside a partition from its ``clk`` pin is missing here; the
 lane's measured insertion (199.9 ps at a 30 ps pin slew) lies 28 ps above
 what these sessions give it.
+
+Revision B was laid out once more after the pin fix of commit a53481b, and
+its sessions were run again on that layout (``make flat-timing
+FLAT_REVISIONS=b``). Setup still passes, but hold at the fast corner now
+misses by 18.4 ps on 42 endpoints, all from the prefix partition's west
+broadcast registers to the top's west broadcast stage::
+
+  FAIL  hold/b/func/fast                -18.4    -236.4    42   crossing -18.42
+  FAIL  hold/b/shift/fast               -18.4    -235.7    41   crossing -18.42
+  FAIL  skew/b/slow     1561 pairs, skew -65.9 to 67.5, worst beside the offset +61.1
+
+The top's own sign-off, which times the prefix partition by its view, does
+not see these paths. The revision A figures above stand for the final
+layout of A, whose floorplan the pin fix left unchanged.
