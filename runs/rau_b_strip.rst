@@ -37,3 +37,24 @@ Not checked here: sign-off beyond slack, electrical and clocks, and the
 static drop of revision B, whose top row of bumps (VDD at y = 211.5 to
 221.5 um in the sign-off configuration) now lies partly outside its
 218.16 um outline.
+
+Final layouts
+-------------
+
+Both revisions were laid out again with the fill port's strip (each outline
+2.16 um higher: 229.77 um in A, 220.32 um in B), the denser top grid and the
+bump map of the integration notes, revision B once more after the south pin
+fix. Whole sign-off runs:
+
+===================================  ===============  ===============
+                                     revision A       revision B
+===================================  ===============  ===============
+commit                               5073dad          a53481b
+setup, sign-off, worst               +13.4 ps         -1.3 ps (one path)
+hold, sign-off, worst                +9.7 ps          see the excerpt
+slew, pins over 0.32 ns at SS        7                18
+===================================  ===============  ===============
+
+Revision B's one setup miss is a candidate input path; its flow timing read
++10.5 ps. The runs do not separate a cost of the strip from the placement's
+own spread.

@@ -119,3 +119,7 @@ global_route,27.5,175.6,0.0,0.0,17.7,10.1,0,-,3853.9,rau,a,5a6b8f0
 detail_route,10.2,192.6,0.0,0.0,27.5,12.1,0,0,4065.7,rau,a,5a6b8f0
 final,10.2,192.6,0.0,0.0,27.5,12.1,0,0,4065.7,rau,a,5a6b8f0
 final,9.8,173.2,0.0,0.0,30.9,10.7,0,0,3893.4,rau,b,5a6b8f0
+cts,3.9,173.5,0.0,0.0,21.5,3.8,-,-,3196.2,rau,b,5fe0e40
+global_route,-223.4,88.3,-1650.1,0.0,27.1,8.6,0,-,3619.1,rau,b,5fe0e40
+detail_route,10.5,177.5,0.0,0.0,29.9,12.1,0,0,3650.4,rau,b,5fe0e40
+final,10.5,177.5,0.0,0.0,29.9,12.1,0,0,3650.4,rau,b,5fe0e40

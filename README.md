@@ -22,46 +22,48 @@ review table. `tools/README.rst` names the tools that run each step.
 
 **Not signed off as a whole.** The lane partition and both revisions of the
 prefix partition end their whole sign-off runs in SIGNOFF PASS. The top level
-is not signed off: its open items stand in `signoff/pending` with their
-measured causes. Report excerpts are in `runs/signoff_*.txt`, and each stage
-of every layout is a row of `runs/table.csv`.
+is not signed off: revision A's whole run passes every check but two, which
+stand open in `signoff/pending` with their measured causes. Report excerpts
+are in `runs/signoff_*.txt`, and each stage of every layout is a row of
+`runs/table.csv`.
 
 | level | whole sign-off | commit | excerpt |
 |---|---|---|---|
-| `rau_lane` | SIGNOFF PASS, 28 checks | be8be33 | `runs/signoff_rau_lane.txt` |
-| `rau_prefix` revision A | SIGNOFF PASS, 28 checks | f3bb10a | `runs/signoff_rau_prefix_a.txt` |
-| `rau_prefix` revision B | SIGNOFF PASS, 27 checks | 38d0194 | `runs/signoff_rau_prefix_b.txt` |
-| `rau` revision A | not signed off: open structure, electrical, clocks (port skew) and ir; the other checks pass | 75367ab | `runs/signoff_rau_a.txt` |
-| `rau` revision B | not run whole; slack, clocks and electrical only | 94152f7 | below |
+| `rau_lane` | SIGNOFF PASS, 27 checks | 228af55 (layout unchanged since be8be33) | `runs/signoff_rau_lane.txt` |
+| `rau_prefix` revision A | SIGNOFF PASS, 27 checks | 228af55 | `runs/signoff_rau_prefix_a.txt` |
+| `rau_prefix` revision B | SIGNOFF PASS, 27 checks | 228af55 | `runs/signoff_rau_prefix_b.txt` |
+| `rau` revision A | not signed off: 26 checks pass; electrical (slew) and clocks (port skew) open; ir fails only on a pending row the run still carried, its drops pass | 5073dad | `runs/signoff_rau_a.txt` |
+| `rau` revision B | not signed off: slack misses by 1.3 ps on one candidate input path, electrical (slew) open; the other checks reported so far pass | a53481b | `runs/signoff_rau_b.txt` |
 
 | target (specification) | measured | source |
 |---|---|---|
 | 64 candidates against 512 rows within 35,000 cycles at 8 products, scaled by 8/P | 65,876 cycles at P = 4, 32,938 scaled | bench `workload`, goal in each whole run |
 | products per lane per cycle, 4 to 16 | 4 (first synthesis: 211,429 cells in all at 8, 152,381 at 4) | implementation plan, section Pass schedule |
-| about 128,000 placed cells | 204,543 in all: lane 41,511 x 4, prefix 8,977, top 29,522 of its own | `placed_cells` of the whole runs |
+| about 128,000 placed cells | 206,598 in all: lane 41,511 x 4, prefix 8,977, top 31,577 of its own | `placed_cells` of the whole runs |
 | 20 SRAMs | 8 x 256x128 and 12 x 64x256 | RTL, layouts |
-| core clock 892.8 ps at SS, 5% OCV, setup | lane +29.2 ps, prefix A +51.8 ps, prefix B +43.4 ps, top A +0.7 ps, top B +33.1 ps | whole runs; top by `--only slack` at 94152f7 |
-| hold, SS and FF | lane +11.1 ps, prefix A +4.8 ps, prefix B +10.7 ps, top A +8.2 ps, top B +10.3 ps | same runs |
+| core clock 892.8 ps at SS, 5% OCV, setup | lane +29.2 ps, prefix A +51.8 ps, prefix B +43.4 ps, top A +13.4 ps, top B -1.3 ps on one path (flow +10.5 ps) | whole runs |
+| hold, SS and FF | lane +11.1 ps, prefix A +4.8 ps, prefix B +10.7 ps, top A +9.7 ps, top B see its excerpt | same runs |
 | utilization lanes 54%, prefix 50%, B at most 56% | lane 54.0%, prefix A 50.1%, prefix B 52.8% | `make measure`, final layouts |
 | channels at most 12 um | widest 11.88 um | `make measure` |
 | SLVT at most 28% of cells | lane 1.7%, prefix 0%, top 0% | `make measure` |
 | static drop, 1.0% in a partition | lane 0.57%, prefix A 0.32%, prefix B 0.85% | whole runs |
-| static drop, 1.5% in the top | 4.88% VDD, 4.26% VSS, worst inside the prefix partition (open) | top A whole run |
-| static drop, 2.5% flat | 1.74% (VDD) and 2.43% (VSS), an estimate with the partitions scaled to their own workload power | `runs/flat_ir.rst` |
-| revision B pins | 1,976 pins compared, 268 north pins in order, lanes the same GDS | `make measure REVISION=b` |
-| strip cost in slack | none that the runs separate: top B +33.1 ps against A +0.7 ps | `runs/rau_b_strip.rst` |
+| static drop, 1.5% in the top | A: 1.24% VDD, 1.31% VSS; B: see its excerpt | top whole runs, `runs/rau_power_grid.rst` |
+| static drop, 2.5% flat | fails at the timer's default activity (3.86% VDD, 3.76% VSS, in the lanes, whose logic draws 112 mW there against 17.8 mW in their own workload); with the partitions scaled to their own workload, 1.64% VDD and 2.14% VSS, an estimate | `runs/flat_ir.rst` |
+| flat timing across the levels | setup passes everywhere; hold at the fast corner misses by 0.0 ps (A, one endpoint) and 1.1 ps (B, two); pair skew -136 to +100 ps (A) against 30 ps | `runs/flat_timing.rst` |
+| revision B pins | 1,976 pins compared, 268 north pins in order, 0 problems | `make measure REVISION=b` |
+| strip cost in slack | none that the runs separate: A +13.4 ps, B -1.3 ps on one path | `runs/rau_b_strip.rst` |
 
-Open at the top level, with the reasons in `signoff/pending`: the 266 fill
-ports have no port buffer, the scan enable tree reaches 330 ps of slew
-against 320 ps, revision A's port registers behind the candidate buffer's
-clock gates sit up to 52 ps from the mean arrival against 44.6 ps, the top's
-static drop is 4.88% against its 1.5% share, and 17 constant outputs and 30
-unread AHB inputs are not yet listed with their reasons. Flat timing across
-the levels (`runs/flat_timing.rst`) passes setup everywhere and misses hold at
-the fast corner by up to 23.9 ps, with pair skew beyond the plan's 30 ps.
-Revision B of the top has had no whole sign-off run. `flow/scan_stitch.tcl`
-changed after the partitions were signed off, so `make layouts` redoes their
-placement, and a clean `make signoff` has not been run end to end.
+Open at the top level, with the reasons in `signoff/pending`: nets from the
+north-west to the north-east region that run along the fill port's strip
+break the slew limit (7 pins in A, 0.493 ns against 0.32 ns; 18 in B), revision
+B misses setup by 1.3 ps on one candidate input path, and small tap
+groups behind many delay steps land up to 78 ps from the mean clock arrival
+of the port registers against 44.6 ps. The flat checks above miss their
+targets as stated; revision B's flat hold misses by 18.4 ps on the prefix
+partition's west broadcast paths (`runs/flat_timing.rst`). The fill port now has its port buffers in a strip of rows
+over the prefix partition (`runs/rau_port_buffers.rst`), and the top's drop
+meets its share with a denser grid and two more VDD bumps over the prefix
+partition (`runs/rau_power_grid.rst`).
 
 ## Use
 
