@@ -51,7 +51,7 @@ fix. Whole sign-off runs:
 ===================================  ===============  ===============
 commit                               5073dad          a53481b
 setup, sign-off, worst               +13.4 ps         -1.3 ps (one path)
-hold, sign-off, worst                +9.7 ps          see the excerpt
+hold, sign-off, worst                +9.7 ps          +3.4 ps
 slew, pins over 0.32 ns at SS        7                18
 ===================================  ===============  ===============
 

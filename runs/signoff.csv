@@ -17,6 +17,24 @@ rau-a,synth_cells,10390
 rau-a,tile_cycles_per_8_products,32938
 rau-a,timed_endpoints,21527
 rau-a,wire_length_um,672716
+rau-b,bench_lane_products,4
+rau-b,bench_tile_cycles,65876
+rau-b,bench_tile_end_ns,59951.1
+rau-b,bench_tile_start_ns,1189.7
+rau-b,cell_area_um2,3650.42
+rau-b,core_area_um2,152029
+rau-b,die_area_um2,154010
+rau-b,excepted_endpoints,756
+rau-b,exceptions,16
+rau-b,hold_slack_ns,0.003388
+rau-b,max_delays_ns,0.8928
+rau-b,period_ns,0.8928
+rau-b,power_mw,242.034
+rau-b,setup_slack_ns,-0.001329
+rau-b,synth_cells,10390
+rau-b,tile_cycles_per_8_products,32938
+rau-b,timed_endpoints,21527
+rau-b,wire_length_um,673275
 rau_lane,bench_lane_products,4
 rau_lane,bench_tile_cycles,65876
 rau_lane,bench_tile_end_ns,59951.1

@@ -33,7 +33,7 @@ are in `runs/signoff_*.txt`, and each stage of every layout is a row of
 | `rau_prefix` revision A | SIGNOFF PASS, 27 checks | 228af55 | `runs/signoff_rau_prefix_a.txt` |
 | `rau_prefix` revision B | SIGNOFF PASS, 27 checks | 228af55 | `runs/signoff_rau_prefix_b.txt` |
 | `rau` revision A | not signed off: 26 checks pass; electrical (slew) and clocks (port skew) open; ir fails only on a pending row the run still carried, its drops pass | 5073dad | `runs/signoff_rau_a.txt` |
-| `rau` revision B | not signed off: slack misses by 1.3 ps on one candidate input path, electrical (slew) open; the other checks reported so far pass | a53481b | `runs/signoff_rau_b.txt` |
+| `rau` revision B | not signed off: 26 checks pass; slack misses by 1.3 ps on one candidate input path; electrical (slew) and clocks (port skew) open | a53481b | `runs/signoff_rau_b.txt` |
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -42,12 +42,12 @@ are in `runs/signoff_*.txt`, and each stage of every layout is a row of
 | about 128,000 placed cells | 206,598 in all: lane 41,511 x 4, prefix 8,977, top 31,577 of its own | `placed_cells` of the whole runs |
 | 20 SRAMs | 8 x 256x128 and 12 x 64x256 | RTL, layouts |
 | core clock 892.8 ps at SS, 5% OCV, setup | lane +29.2 ps, prefix A +51.8 ps, prefix B +43.4 ps, top A +13.4 ps, top B -1.3 ps on one path (flow +10.5 ps) | whole runs |
-| hold, SS and FF | lane +11.1 ps, prefix A +4.8 ps, prefix B +10.7 ps, top A +9.7 ps, top B see its excerpt | same runs |
+| hold, SS and FF | lane +11.1 ps, prefix A +4.8 ps, prefix B +10.7 ps, top A +9.7 ps, top B +3.4 ps | same runs |
 | utilization lanes 54%, prefix 50%, B at most 56% | lane 54.0%, prefix A 50.1%, prefix B 52.8% | `make measure`, final layouts |
 | channels at most 12 um | widest 11.88 um | `make measure` |
 | SLVT at most 28% of cells | lane 1.7%, prefix 0%, top 0% | `make measure` |
 | static drop, 1.0% in a partition | lane 0.57%, prefix A 0.32%, prefix B 0.85% | whole runs |
-| static drop, 1.5% in the top | A: 1.24% VDD, 1.31% VSS; B: see its excerpt | top whole runs, `runs/rau_power_grid.rst` |
+| static drop, 1.5% in the top | A: 1.24% VDD, 1.31% VSS; B: 1.45% VDD, 1.35% VSS | top whole runs, `runs/rau_power_grid.rst` |
 | static drop, 2.5% flat | fails at the timer's default activity (3.86% VDD, 3.76% VSS, in the lanes, whose logic draws 112 mW there against 17.8 mW in their own workload); with the partitions scaled to their own workload, 1.64% VDD and 2.14% VSS, an estimate | `runs/flat_ir.rst` |
 | flat timing across the levels | setup passes everywhere; hold at the fast corner misses by 0.0 ps (A, one endpoint) and 1.1 ps (B, two); pair skew -136 to +100 ps (A) against 30 ps | `runs/flat_timing.rst` |
 | revision B pins | 1,976 pins compared, 268 north pins in order, 0 problems | `make measure REVISION=b` |
