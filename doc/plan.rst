@@ -427,9 +427,9 @@ Clock trees
   gate trees in the west fence lie about 400 um of trunk from the root. The
   port registers and both feature bus stages are on the shortest branches
   that reach them, and the rest of the top is delayed to them. At the slow
-  corner the arrival is about 500 ps in revision A and 440 ps in revision B
-  (300 ps at the fast corner), against the estimate of 300 ps in the section
-  Budgets, and a chip that times the top's ports from its ``clk`` pin sees
+  corner the arrival is about 500 ps in revision A and 480 ps in revision B
+  (320 ps and 300 ps at the fast corner), against the estimate of 300 ps in
+  the section Budgets, and a chip that times the top's ports from its ``clk`` pin sees
   that much in every port arc of its timing view. Three offsets are designed
   in:
 
@@ -452,7 +452,9 @@ Clock trees
   After global routing, a tap whose registers drift later than the mean
   drift of the top's registers loses delay steps. The partitions' arrival
   is reported there and not trimmed: a step in front of them turned about
-  1,500 paths into their pins into hold misses.
+  1,500 paths into their pins into hold misses, whose buffers crowded
+  revision B's global routes. They are trimmed on the routed layout
+  instead (below).
 
   The estimates leave port registers up to 105 ps from their mean once
   routed, so a trim stage on the routed and extracted layout follows
@@ -463,8 +465,25 @@ Clock trees
   every port register lies within 26 ps of the mean at both corners (a
   group that only captures keeps its 12 ps lag), and each tap of registers
   that face a partition is brought within 10 ps of that partition's
-  registers. What changed is routed and extracted again, and setup and hold
-  are repaired once more on the routes.
+  registers. What changed is routed and extracted again.
+
+  The partitions come next, with the registers that follow them, in up to
+  eight more rounds. Flat timing of the clean build at ``3591e57`` had the
+  lanes 30 to 46 ps before the candidate buffer's registers, since the
+  partitions' taps had only been balanced on the placement's estimates. A
+  lane's registers (its ``clk`` pin's arrival plus its own insertion delay)
+  aim at the middle of the range of arrivals of the top's port registers
+  that it exchanges data with, so that the worst pair on either side is
+  least. The prefix partition meets only two port registers; it aims at
+  every register of the top that it meets, less its 20 ps lead. A partition
+  gains small buffers (``BUFx2``, about 31 ps) or half steps (``BUFx3`` in
+  SLVT, about 17 ps) in front of its tap, aimed at the slow corner, where
+  the skew target stands. Each tap of registers that face a partition
+  follows within 10 ps, and the clock gates under such a tap first meet
+  the tap's latest gate: in revision B one copy of the tile's offset gate,
+  with two levels of buffers below it, came 42 ps after the others. Setup
+  and hold are then repaired once more on the routes, which covers the
+  paths into the partitions that the later clock at their pins shortens.
 
   ``hclk`` has a tree of its own from its pin on the west edge to the
   AHB-Lite registers. It crosses to ``clk`` only under bounded delays, so

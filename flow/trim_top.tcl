@@ -11,13 +11,20 @@ source flow/clock_trim_top.tcl
 # input until every port register lies within the target of the mean (a
 # tap's mean within the tolerance), and taps of registers that face a
 # partition are brought to the partition's registers; what changed is
-# routed again, and the arrivals measured anew, for up to three rounds
+# routed again, and the arrivals measured anew, for up to three rounds;
+# then the partitions and what follows them likewise, for up to eight
+# rounds
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set tolerance 12.0
 set target 26.0
 set interface_tolerance 10.0
 set fine_cell BUFx2_ASAP7_75t_R
 set fine_guess {slow 30.0 fast 16.0}
+# a half step for the partitions' taps: a small fast buffer, about 18 ps
+# at the slow corner in front of a tap
+set half_cell BUFx3_ASAP7_75t_SL
+set half_guess {slow 18.0 fast 10.0}
+set partition_tolerance 6.0
 set change_cost 3.0
 
 proc late_arrival {pin scene} {
@@ -154,6 +161,31 @@ foreach tap [get_cells clk_tap_*] {
   }
 }
 
+# clock gates under the interface taps, each with its registers that face
+# a partition: in revision B one gate's 34 registers of the tile's offsets
+# came 42 ps after the other 136 of the same tap, which the tap's mean
+# does not show
+set interface_gates {}
+dict for {tap values} $interface_taps {
+  lassign $values pins partners
+  set facing {}
+  foreach pin $pins {
+    dict set facing [get_full_name $pin] 1
+  }
+  foreach gate [gates_below [trim_output_net [get_cells $tap]]] {
+    set members {}
+    foreach pin [trim_sinks [trim_output_net [get_cells $gate]]] {
+      if {[dict exists $facing [get_full_name $pin]]} {
+        lappend members $pin
+      }
+    }
+    if {[llength $members]} {
+      dict set interface_gates $gate [list $members $partners $tap]
+    }
+  }
+}
+puts [format "trim: %d clock gates under the interface taps" [dict size $interface_gates]]
+
 # delay in front of a tap, nearest first: small buffers of this stage,
 # then the placement's delay steps
 proc clock_input {name} {
@@ -171,7 +203,7 @@ proc delay_before {name} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {![llength $driver]} break
     set cell [get_full_name [get_cells -of_objects $driver]]
-    if {![string match clk_delay_* $cell] && ![string match clk_gate_* $cell] && ![string match clk_fine_* $cell]} break
+    if {![string match clk_delay_* $cell] && ![string match clk_gate_* $cell] && ![string match clk_fine_* $cell] && ![string match clk_half_* $cell]} break
     lappend cells $cell
     set pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
   }
@@ -213,7 +245,7 @@ proc remove_delay_cell {name} {
 }
 
 set fine_count 0
-proc add_fine_cell {tap} {
+proc add_fine_cell {tap {class fine}} {
   set block [ord::get_db_block]
   set pin [clock_input $tap]
   set net [get_full_name [get_nets -of_objects $pin]]
@@ -222,8 +254,8 @@ proc add_fine_cell {tap} {
     [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
   [$block findNet $net] setDoNotTouch 0
   [$block findInst $tap] setDoNotTouch 0
-  set name clk_fine_[incr ::fine_count]
-  insert_buffer -buffer_cell $::fine_cell -load_pins $pin -location $location -buffer_name $name -net_name $name
+  set name clk_${class}_[incr ::fine_count]
+  insert_buffer -buffer_cell [set ::${class}_cell] -load_pins $pin -location $location -buffer_name $name -net_name $name
   [$block findInst $tap] setDoNotTouch 1
   set_dont_touch [get_cells $name]
   return [list $net $name]
@@ -256,8 +288,9 @@ proc measure {} {
       dict set found $gate $scene [list [mean_of $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
 
-    # interface taps against their partitions' registers
-    dict for {tap values} $::interface_taps {
+    # interface taps and their clock gates against their partitions'
+    # registers
+    dict for {tap values} [dict merge $::interface_taps $::interface_gates] {
       lassign $values pins partners
       set times {}
       foreach pin $pins {
@@ -316,113 +349,15 @@ proc report_spread {label found} {
   }
 }
 
-# one round: measure on extracted wires, choose for each group off the mean
-# the number of steps to take off and small buffers to add that brings its
-# worst corner nearest the mean, edit, and route what changed
-proc trim_round {round} {
-  global rules results
-  extract_parasitics -for_timing -ext_model_file $rules
-  read_budgets
-  set found [measure]
-  report_spread "round $round, before" $found
-
-  # a step's and a small buffer's delay at each corner, from the layout
-  foreach scene {slow fast} {
-    foreach class {delay gate fine} {
-      set times [lmap cell [get_cells -quiet clk_${class}_*] {cell_delay [get_full_name $cell] $scene}]
-      dict set cell_delays $class $scene [expr {[llength $times] ? [mean_of $times] : [dict get $::fine_guess $scene]}]
-    }
-    puts [format "trim: %s: a delay step takes %.1f ps, a gate step %.1f ps, a small buffer %.1f ps" $scene \
-      [dict get $cell_delays delay $scene] [dict get $cell_delays gate $scene] [dict get $cell_delays fine $scene]]
-  }
-
-  # port taps: offsets from the mean of all port registers, and a choice
-  # costs its worst register; interface taps: offsets from their
-  # partitions' registers, and a choice costs its mean
-  set plans {}
-  dict for {tap pins} $::tap_pins {
-    set offset {}
-    foreach scene {slow fast} {
-      set aim [expr {[dict get $found mean $scene] + [dict get $::tap_lag $tap]}]
-      dict set offset $scene [lmap value [dict get $found $tap $scene] {expr {$value - $aim}}]
-    }
-    lappend plans [list $tap "[llength $pins] port registers" $offset 1 $::target]
-  }
-  dict for {tap values} $::interface_taps {
-    lappend plans [list $tap "[llength [lindex $values 0]] registers at partitions" \
-      [dict create slow [dict get $found $tap slow] fast [dict get $found $tap fast]] 0 $::interface_tolerance]
-  }
-  set gate_plans {}
-  dict for {gate pins} $::gate_pins {
-    set offset {}
-    foreach scene {slow fast} {
-      set aim [expr {[dict get $found mean $scene] + [dict get $::tap_lag $gate]}]
-      dict set offset $scene [lmap value [dict get $found $gate $scene] {expr {$value - $aim}}]
-    }
-    lappend gate_plans [list $gate "clock gate with [llength $pins] port registers" $offset 1 $::target]
-  }
-
-  set touched {}
-  set changes 0
-  foreach plan [concat $plans [list gates] $gate_plans] {
-    # gates only once their taps hold still
-    if {$plan eq "gates"} {
-      if {$changes} break
-      continue
-    }
-    lassign $plan tap label offset by_worst limit
-    set cost_now 0.0
-    foreach scene {slow fast} {
-      lassign [dict get $offset $scene] average first last
-      set cost_now [expr {$by_worst ? max($cost_now, abs($first), abs($last)) : max($cost_now, abs($average))}]
-    }
-    set centred [expr {abs([lindex [dict get $offset slow] 0]) <= $::tolerance && abs([lindex [dict get $offset fast] 0]) <= $::tolerance}]
-    if {$cost_now <= $limit && ($centred || !$by_worst)} continue
-
-    set before [delay_before $tap]
-    set best {0 0}
-    set best_cost $cost_now
-    for {set off 0} {$off <= [llength $before]} {incr off} {
-      set removed [lrange $before 0 [expr {$off - 1}]]
-      for {set add 0} {$add <= 4} {incr add} {
-        set cost 0.0
-        foreach scene {slow fast} {
-          set shift [expr {$add * [dict get $cell_delays fine $scene]}]
-          foreach cell $removed {
-            regexp {^clk_([a-z]+)_} $cell -> class
-            set shift [expr {$shift - [dict get $cell_delays $class $scene]}]
-          }
-          lassign [dict get $offset $scene] average first last
-          set cost [expr {$by_worst ? max($cost, abs($first + $shift), abs($last + $shift)) : max($cost, abs($average + $shift))}]
-        }
-        set cost [expr {$cost + $::change_cost * ($off + $add)}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best [list $off $add]
-        }
-      }
-    }
-    lassign $best off add
-    if {$off == 0 && $add == 0} continue
-    puts [format "trim: %s, %s %+.1f ps (slow) and %+.1f ps (fast) off their aim: %d of %d cells off, %d small buffers on" \
-      $tap $label [lindex [dict get $offset slow] 0] [lindex [dict get $offset fast] 0] $off [llength $before] $add]
-    foreach name [lrange $before 0 [expr {$off - 1}]] {
-      lappend touched [remove_delay_cell $name]
-    }
-    for {set index 0} {$index < $add} {incr index} {
-      lappend touched {*}[add_fine_cell $tap]
-    }
-    incr changes [expr {$off + $add}]
-  }
-  if {!$changes} {
-    return 0
-  }
-
-  # new cells are legalized around the others, which stay put
+# new cells are legalized around the others, which stay put, and the
+# wires of every net whose pins changed are routed afresh
+proc reroute_changes {touched} {
+  global results
   set block [ord::get_db_block]
   set moved {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clk_fine_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clk_fine_* [$inst getName]] &&
+        ![string match clk_half_* [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend moved $inst
     }
@@ -431,8 +366,6 @@ proc trim_round {round} {
   foreach inst $moved {
     $inst setPlacementStatus PLACED
   }
-
-  # the wires of every net whose pins changed are routed afresh
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -440,7 +373,7 @@ proc trim_round {round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  foreach cell [get_cells -quiet clk_fine_*] {
+  foreach cell [concat [get_cells -quiet clk_fine_*] [get_cells -quiet clk_half_*]] {
     foreach pin [get_pins -of_objects $cell] {
       set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
       if {[$net getWire] ne "NULL"} {
@@ -451,6 +384,256 @@ proc trim_round {round} {
   global_route -end_incremental
   detailed_route -output_drc $results/trim_drc.rpt
   global_route -start_incremental
+}
+
+# the partitions' registers came 30 to 46 ps before the top's port
+# registers that they exchange data with (revision A, slow corner, flat
+# timing of the clean build), since their taps had been balanced only on
+# the placement's estimates. Each partition is a group of the trim as well:
+# its registers (clk pin plus its own insertion) aim at the middle of the
+# range of arrivals of the top's port registers that it exchanges data
+# with, so that the worst pair on either side is least; the interface taps
+# follow. The prefix partition meets only two port registers, and aimed at
+# them it stayed 36 ps before the grant registers that sit between it and
+# the lanes, so it aims at every register of the top that it meets, less
+# prefix_lead. With the interface registers counted for the lanes too, the
+# lanes and the interface taps pulled each other, and the worst pair of
+# revision A rose from 25.6 to 34.3 ps (flat timing). Only
+# the slow corner is aimed at, where the skew target stands; the interface
+# taps follow their partitions, and the hold repair after the rounds covers
+# the paths into the partitions
+proc partition_tap {name} {
+  set pin [get_pins $name/clk]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} break
+    set cell [get_cells -of_objects $driver]
+    if {[string match clk_tap_* [get_full_name $cell]]} {
+      return [get_full_name $cell]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  error "trim: no clock tap found in front of $name/clk"
+}
+
+proc partition_partners {name every} {
+  set found {}
+  foreach pin [get_pins $name/*] {
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled]
+    } elseif {$direction eq "output"} {
+      set ends [get_fanout -from $pin -endpoints_only -flat -trace_arcs enabled]
+    } else {
+      continue
+    }
+    foreach end $ends {
+      # ports among the ends have no cell
+      if {[catch {get_cells -of_objects $end} cell] || ![llength $cell]} continue
+      set cell [get_full_name $cell]
+      if {[dict exists $::partition_of $cell] || ![llength [get_pins -quiet $cell/CLK]]} continue
+      if {$every || [dict exists $::port_registers $cell]} {
+        dict set found $cell 1
+      }
+    }
+  }
+  lmap cell [dict keys $found] {get_pins $cell/CLK}
+}
+
+set partition_pins {}
+dict for {name master} $partition_of {
+  set pins [partition_partners $name [expr {$master eq "rau_prefix"}]]
+  if {[llength $pins]} {
+    dict set partition_pins $name $pins
+    puts [format "trim: %s (%s, tap %s) exchanges data with %d of the top's registers" $name $master \
+      [partition_tap $name] [llength $pins]]
+  }
+}
+
+# a partition's registers against the middle of its partners' range
+proc measure_partitions {} {
+  set found {}
+  dict for {name pins} $::partition_pins {
+    set master [dict get $::partition_of $name]
+    foreach scene {slow fast} {
+      set times {}
+      foreach pin $pins {
+        set time [mid_arrival $pin $scene]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set aim [expr {($low + $high) / 2}]
+      if {$master eq "rau_prefix"} {
+        set aim [expr {$aim - $::prefix_lead}]
+      }
+      set arrival [expr {[mid_arrival [get_pins $name/clk] $scene] + [dict get $::partition_insertion $master $scene]}]
+      set offset [expr {$arrival - $aim}]
+      dict set found $name $scene [list $offset [expr {$offset - ($high - $low) / 2}] [expr {$offset + ($high - $low) / 2}]]
+    }
+  }
+  return $found
+}
+
+proc report_partitions {label found} {
+  dict for {name values} $found {
+    puts [format "trim: %s, %s: %+.1f ps (slow) and %+.1f ps (fast) from the middle of the top's registers it meets, which span %.1f ps (slow)" \
+      $label $name [lindex [dict get $values slow] 0] [lindex [dict get $values fast] 0] \
+      [expr {[lindex [dict get $values slow] 2] - [lindex [dict get $values slow] 1]}]]
+  }
+}
+
+# one round: measure on extracted wires, choose for each group off the mean
+# the number of steps to take off and small buffers to add that brings its
+# worst corner nearest the mean, edit, and route what changed
+proc trim_round {round phase} {
+  global rules results
+  extract_parasitics -for_timing -ext_model_file $rules
+  read_budgets
+  set found [measure]
+  report_spread "round $round, before" $found
+
+  # a step's and a small buffer's delay at each corner, from the layout
+  foreach scene {slow fast} {
+    foreach class {delay gate fine half} {
+      set times [lmap cell [get_cells -quiet clk_${class}_*] {cell_delay [get_full_name $cell] $scene}]
+      set guess [dict get [expr {$class eq "half" ? $::half_guess : $::fine_guess}] $scene]
+      dict set cell_delays $class $scene [expr {[llength $times] ? [mean_of $times] : $guess}]
+    }
+    puts [format "trim: %s: a delay step takes %.1f ps, a gate step %.1f ps, a small buffer %.1f ps, a half step %.1f ps" $scene \
+      [dict get $cell_delays delay $scene] [dict get $cell_delays gate $scene] [dict get $cell_delays fine $scene] \
+      [dict get $cell_delays half $scene]]
+  }
+
+  # port taps: offsets from the mean of all port registers, and a choice
+  # costs its worst register; partitions: offsets from the middle of the
+  # top's registers that they meet; interface taps: offsets from their partitions'
+  # registers, and a choice costs its mean
+  set plans {}
+  set gate_plans {}
+  if {$phase eq "ports"} {
+    dict for {tap pins} $::tap_pins {
+      set offset {}
+      foreach scene {slow fast} {
+        set aim [expr {[dict get $found mean $scene] + [dict get $::tap_lag $tap]}]
+        dict set offset $scene [lmap value [dict get $found $tap $scene] {expr {$value - $aim}}]
+      }
+      lappend plans [list $tap "[llength $pins] port registers" $offset 1 $::target]
+    }
+    dict for {gate pins} $::gate_pins {
+      set offset {}
+      foreach scene {slow fast} {
+        set aim [expr {[dict get $found mean $scene] + [dict get $::tap_lag $gate]}]
+        dict set offset $scene [lmap value [dict get $found $gate $scene] {expr {$value - $aim}}]
+      }
+      lappend gate_plans [list $gate "clock gate with [llength $pins] port registers" $offset 1 $::target]
+    }
+  } else {
+    set partitions [measure_partitions]
+    report_partitions "round $round" $partitions
+    dict for {name values} $partitions {
+      lappend plans [list [partition_tap $name] "partition $name" $values 0 $::partition_tolerance {slow} 1]
+    }
+    # half steps here too: the tile's offset registers in revision B sat
+    # 14 ps after their aim, beyond what a whole step could mend
+    dict for {tap values} $::interface_taps {
+      lappend plans [list $tap "[llength [lindex $values 0]] registers at partitions" \
+        [dict create slow [dict get $found $tap slow] fast [dict get $found $tap fast]] 0 $::interface_tolerance \
+        {slow fast} 1]
+    }
+    # the gates of one tap first meet its latest gate, which the tap's
+    # own trim then brings to the partitions: the gates can only gain
+    # delay, and the tap can lose it
+    set latest {}
+    dict for {gate values} $::interface_gates {
+      set tap [lindex $values 2]
+      foreach scene {slow fast} {
+        set mean [lindex [dict get $found $gate $scene] 0]
+        if {![dict exists $latest $tap $scene] || $mean > [dict get $latest $tap $scene]} {
+          dict set latest $tap $scene $mean
+        }
+      }
+    }
+    dict for {gate values} $::interface_gates {
+      set tap [lindex $values 2]
+      set offset {}
+      foreach scene {slow fast} {
+        set top [dict get $latest $tap $scene]
+        dict set offset $scene [lmap value [dict get $found $gate $scene] {expr {$value - $top}}]
+      }
+      lappend gate_plans [list $gate "clock gate with [llength [lindex $values 0]] registers at partitions" \
+        $offset 0 $::interface_tolerance {slow} 1]
+    }
+  }
+
+  set touched {}
+  set changes 0
+  foreach plan [concat $plans [list gates] $gate_plans] {
+    # gates only once their taps hold still
+    if {$plan eq "gates"} {
+      if {$changes} break
+      continue
+    }
+    lassign $plan tap label offset by_worst limit scenes halves
+    if {$scenes eq ""} {
+      set scenes {slow fast}
+      set halves 0
+    }
+    set cost_now 0.0
+    foreach scene $scenes {
+      lassign [dict get $offset $scene] average first last
+      set cost_now [expr {$by_worst ? max($cost_now, abs($first), abs($last)) : max($cost_now, abs($average))}]
+    }
+    set centred [expr {abs([lindex [dict get $offset slow] 0]) <= $::tolerance && abs([lindex [dict get $offset fast] 0]) <= $::tolerance}]
+    if {$cost_now <= $limit && ($centred || !$by_worst)} continue
+
+    set before [delay_before $tap]
+    set best {0 0 0}
+    set best_cost $cost_now
+    for {set off 0} {$off <= [llength $before]} {incr off} {
+      set removed [lrange $before 0 [expr {$off - 1}]]
+      for {set add 0} {$add <= 4} {incr add} {
+      for {set half 0} {$half <= $halves} {incr half} {
+        set cost 0.0
+        foreach scene $scenes {
+          set shift [expr {$add * [dict get $cell_delays fine $scene] + $half * [dict get $cell_delays half $scene]}]
+          foreach cell $removed {
+            regexp {^clk_([a-z]+)_} $cell -> class
+            set shift [expr {$shift - [dict get $cell_delays $class $scene]}]
+          }
+          lassign [dict get $offset $scene] average first last
+          set cost [expr {$by_worst ? max($cost, abs($first + $shift), abs($last + $shift)) : max($cost, abs($average + $shift))}]
+        }
+        set cost [expr {$cost + $::change_cost * ($off + $add + $half)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $off $add $half]
+        }
+      }
+      }
+    }
+    lassign $best off add half
+    if {$off == 0 && $add == 0 && $half == 0} continue
+    puts [format "trim: %s, %s %+.1f ps (slow) and %+.1f ps (fast) off their aim: %d of %d cells off, %d small buffers and %d half steps on" \
+      $tap $label [lindex [dict get $offset slow] 0] [lindex [dict get $offset fast] 0] $off [llength $before] $add $half]
+    foreach name [lrange $before 0 [expr {$off - 1}]] {
+      lappend touched [remove_delay_cell $name]
+    }
+    for {set index 0} {$index < $add} {incr index} {
+      lappend touched {*}[add_fine_cell $tap]
+    }
+    for {set index 0} {$index < $half} {incr index} {
+      lappend touched {*}[add_fine_cell $tap half]
+    }
+    incr changes [expr {$off + $add + $half}]
+  }
+  if {!$changes} {
+    return 0
+  }
+
+  reroute_changes $touched
   return $changes
 }
 
@@ -461,14 +644,22 @@ if {[llength [bound_clock_nets]]} {
   detailed_route -output_drc $results/trim_drc.rpt
   global_route -start_incremental
 }
+# the port registers first, then the partitions, which aim at them, with
+# the interface taps and gates that follow the partitions; in one loop the
+# partitions chased the port taps, which kept adding small buffers, and
+# revision B's arrival rose 27 ps in five rounds
 for {set round 1} {$round <= 3} {incr round} {
-  if {![trim_round $round]} break
+  if {![trim_round $round ports]} break
+}
+for {set round 4} {$round <= 11} {incr round} {
+  if {![trim_round $round partitions]} break
 }
 global_route -end_incremental
 
 extract_parasitics -for_timing -ext_model_file $rules
 read_budgets
 report_spread "after the trim" [measure]
+report_partitions "after the trim" [measure_partitions]
 
 # the moved clocks shift setup and hold on the groups' paths, so timing is
 # repaired once more on the routes, with scan_en free for the slew of its
@@ -482,4 +673,5 @@ write_db $results/trim.odb
 extract_parasitics -for_timing -ext_model_file $rules
 read_budgets
 report_spread final [measure]
+report_partitions final [measure_partitions]
 report_stage trim 0 [violations $results/trim_drc.rpt]

@@ -60,7 +60,7 @@ def main():
                         help="largest skew between registers of two levels beside the designed offsets (slow corner)")
     parser.add_argument("--prefix-offset-ps", type=float, default=-20.0,
                         help="designed arrival of the prefix partition against the other levels")
-    parser.add_argument("--arrival-ps", nargs="+", default=["a:slow:500", "b:slow:440", "a:fast:300", "b:fast:300"],
+    parser.add_argument("--arrival-ps", nargs="+", default=["a:slow:500", "b:slow:480", "a:fast:320", "b:fast:300"],
                         help="stated mean arrival, REV:CORNER:PS")
     parser.add_argument("--arrival-tolerance-pct", type=float, default=10.0,
                         help="allowed distance of each level's mean arrival from the stated one")
