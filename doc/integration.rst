@@ -142,9 +142,14 @@ Clocks
 (2 ns) on the west edge. They are asynchronous to each other, and both run
 at 10 ns in ``shift``. The top's tree feeds each partition's ``clk`` pin
 through a tap of its own and is balanced to the partitions' own insertion
-delay, so the registers of every level see about the same mean arrival. The
-prefix partition is clocked about 20 ps early by design, out of the setup
-time that its short fill wires leave.
+delay, so the registers of every level see about the same mean arrival.
+On the routed layout, small buffers in front of each partition's tap bring
+its registers to the middle of the top's port registers that it exchanges
+data with, and the top's registers that face only a partition follow it.
+The prefix partition is clocked about 20 ps early by design, out of the
+setup time that its short fill wires leave. Register pairs across the
+partition pins lie within 30 ps of that design in flat timing (run record
+"Flat timing and clock skew across the levels").
 
 .. include:: integration_figures.rst
    :start-after: .. part: insertion

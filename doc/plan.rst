@@ -178,13 +178,13 @@ Sizing parameter
   19,000 in the prefix partition and 9,000 of the top's own). The design
   measures its placed total against that figure as built, with every
   function in place and no cell added for size. The final layouts of
-  revision A hold 203,979 placed cells (four lanes of 41,511, 8,977 in the
-  prefix partition, 28,958 in the top), 1.59 times the estimate, and those
-  of revision B 201,992. A lane is 1.66 times its estimate, the prefix
+  revision A hold 203,983 placed cells (four lanes of 41,511, 8,977 in the
+  prefix partition, 28,962 in the top), 1.59 times the estimate, and those
+  of revision B 202,650. A lane is 1.66 times its estimate, the prefix
   partition 0.47 times and the top 3.2 times.
 
   Placed cells exclude fill, tap cells and macros. The table counts them by
-  kind on the final layouts of the clean build at ``3f5c1dd``, which the
+  kind on the final layouts of the clean build at ``a7d121c``, which the
   levels' whole sign-off runs read, from ``make cell-account``. That target
   lists each stage's database (placement, clock tree, global route,
   detailed route, final; the top's final stage follows its clock trim) and
@@ -200,15 +200,15 @@ Sizing parameter
   clock gates                         28         13         13         427         289
   logic restructured by repair        1,122      32         7          188         150
   tie cells                           10         0          0          9           9
-  clock tree buffers and inverters    517        138        160        607         458
+  clock tree buffers and inverters    517        138        160        630         481
   port buffers                        197        641        639        1,364       1,365
   repeaters, slew and length repair   2          7          50         1,362       982
   repeaters, setup repair             1,429      400        566        5,717       6,300
-  hold cells                          2,901      927        1,223      9,151       6,716
-  placed                              41,511     8,977      9,495      28,958      26,453
+  hold cells                          2,901      927        1,223      9,132       7,351
+  placed                              41,511     8,977      9,495      28,962      27,111
   synthesized netlist                 36,530     6,886      6,886      10,390      10,390
   tap cells                           1,961      2,688      2,536      10,385      9,895
-  fill cells                          186,809    31,495     23,183     2,336,080   2,129,097
+  fill cells                          186,809    31,495     23,183     2,336,078   2,127,561
   ==================================  =========  =========  =========  ==========  ==========
 
   The top's clock gates include the copies that its clock tree step makes
@@ -216,22 +216,26 @@ Sizing parameter
   replaces synthesized gates that the repair removes (181 at the top of
   revision A).
 
-  The top of revision A grows by 18,568 cells from its synthesized netlist.
-  Hold repair adds 9,151 of them: 2,434 at the clock tree stage, 5,086
-  after global routing, 1,156 on the routed wires and 475 in the clock
+  The top of revision A grows by 18,572 cells from its synthesized netlist.
+  Hold repair adds 9,132 of them: 2,434 at the clock tree stage, 5,086
+  after global routing, 1,156 on the routed wires and 456 in the clock
   trim's repair. Setup repair adds 7,364 repeaters at placement, before the
   clock tree, and 722 later, and removes 2,369 of them, which leaves 5,717.
   Port buffers add 1,364, slew and length repair 1,362 (1,629 at
-  placement), the clock tree 607 buffers and 353 gate copies, and tie cells
+  placement), the clock tree 630 buffers (55 of them from the clock trim)
+  and 353 gate copies, and tie cells
   7, while 188 restructured gates stand in place of 181 synthesized ones.
-  Against the layouts of ``5073dad`` (31,577 cells) the top holds 2,619
-  fewer, nearly all of them hold cells (11,807 then).
+  Against the layouts of ``5073dad`` (31,577 cells) the top holds 2,615
+  fewer, nearly all of them hold cells (11,807 then). Revision B's top
+  holds 658 more cells than at ``3591e57`` (26,453), 635 of them hold
+  cells: the partitions' clocks now come 30 to 43 ps later, which shortens
+  the hold of the paths into them.
 
   Two sources could be recovered without cutting function, as an estimate
   from these counts. Many hold cells delay a register's output into the
   next register's scan input: the chains that end at a scan input hold
-  2,384 of a lane's 2,901 hold cells, 366 in the prefix partition and 3,402
-  of the 9,151 in the top of revision A. The scan chains are stitched by placement before
+  2,384 of a lane's 2,901 hold cells, 366 in the prefix partition and 3,387
+  of the 9,132 in the top of revision A. The scan chains are stitched by placement before
   the clock tree, so neighbours on a chain can hang on different clock
   leaves. Chains ordered by leaf after the tree would leave fewer of these
   paths to repair, which is untried. The slew margin of 20% at the top's

@@ -87,7 +87,13 @@ From the reports (location in um)::
     PASS  VDD  worst   9.25 mV, 1.32% of 0.7 V against 2.5%, at u_prefix/clkbuf_leaf_6__03289_ (409.2, 152.2)
     PASS  VSS  worst  10.94 mV, 1.56% of 0.7 V against 2.5%, at u_prefix/clkbuf_leaf_39_clk (331.3, 152.0)
 
-The top's own cells draw 8.365 mW (A) and 7.284 mW (B) in these runs. The
+The clean build at ``a7d121c``, which changed only the top's clock trim,
+read the same worst figures in ``make signoff``: 1.08% and 1.30% (A), 1.32%
+and 1.56% (B, VSS 10.95 mV), with the top's own cells at 8.401 mW (A) and
+7.312 mW (B) and the tops' totals at 242.67 and 241.73 mW.
+
+The top's own cells draw 8.365 mW (A) and 7.284 mW (B) in the runs at
+3591e57. The
 same scripts on the layouts of 5073dad and a53481b had read 1.08% and 1.39%
 (A) and 1.32% and 1.56% (B).
 

@@ -229,6 +229,24 @@ B           +8.6 ps               +14.4 ps              ``fbw_data[182]`` to
 Hold at sign-off is +12.2 ps in revision B at the fast corner (the flow read
 +16.9 ps) and +10.2 ps at the fast corner in revision A (the flow read +17.1 ps).
 
+The clean build at ``a7d121c`` changed only the top's clock trim, which now
+also brings the partitions to the top's port registers. Its tops, whole
+runs at ``a7d121c``:
+
+==========  ====================  ====================  ===================================
+revision    flow's final stage    sign-off, setup SS    worst path at sign-off
+==========  ====================  ====================  ===================================
+A           +17.4 ps              +12.5 ps              ``cand_data[248]`` to
+                                                        ``u_candidate.g_chunk[3].word[56]``
+B           +2.7 ps               +7.0 ps               ``fbw_data[182]`` to
+                                                        ``u_feature_bus.data_stage1[182]``
+==========  ====================  ====================  ===================================
+
+Hold at sign-off is +11.6 ps (A) and +16.3 ps (B) at the fast corner, where
+the flow read +14.5 and +17.1 ps. Revision B's feature bus input reads
+4.3 ps worse in the flow than at sign-off, as at ``3591e57`` (5.8 ps); the
+tables above were not made again for this build.
+
 Not checked
 -----------
 

@@ -84,3 +84,23 @@ revision A at SS and in revision B at TT and FF, and missed in A at TT
 (34.3 ps): the trim works on the router's extraction, which differs from
 sign-off's (run record "Flow timing against sign-off"), and on the slow and
 fast corners alone.
+
+The clean build at ``a7d121c`` added the partitions to the trim stage,
+after the port registers (run record "Flat timing and clock skew across the
+levels"); the port registers are trimmed first, as above, and the trim
+stage read them from -27.6 to +26.5 ps of their mean (A) and from -21.0 to
++23.5 ps (B) at the slow corner once the partitions' rounds had run.
+Sign-off's port skew of that build (whole runs at ``a7d121c``), against
+44.6 ps:
+
+==========  =============  =============  =============  ==========================
+revision    SS             TT             FF             worst register
+==========  =============  =============  =============  ==========================
+A           21.6 ps        27.4 ps        32.5 ps        ``u_feature_bus.credit_stage1``,
+                                                         32.5 ps after the mean at FF
+B           28.3 ps        24.1 ps        26.4 ps        ``u_feature_bus.data_stage2[197]``,
+                                                         28.3 ps after the mean at SS
+==========  =============  =============  =============  ==========================
+
+Revision B now meets the plan's 30 ps at every corner; revision A misses
+it at FF by 2.5 ps, on the feature bus's credit register.

@@ -77,3 +77,9 @@ sign-off, slow corner      18 (B, 0.392 ns)       0 (B, worst 0.258 ns)
 The wire count comes from the final DEF of the layouts built at 3591e57,
 the slew from the whole runs of that clean build (excerpts
 ``runs/signoff_rau_a.txt`` and ``runs/signoff_rau_b.txt``).
+
+The clean build at ``a7d121c``, which changed only the clock trim stage of
+the top, read the same: 0 pins over 0.32 ns in both revisions, worst
+0.304 ns (A) and 0.259 ns (B), whole runs at ``a7d121c``. The excerpts
+``runs/signoff_rau_a.txt`` and ``runs/signoff_rau_b.txt`` now come from that
+build.

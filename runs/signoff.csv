@@ -3,38 +3,38 @@ rau-a,bench_lane_products,4
 rau-a,bench_tile_cycles,65876
 rau-a,bench_tile_end_ns,59951.1
 rau-a,bench_tile_start_ns,1189.7
-rau-a,cell_area_um2,4010.45
+rau-a,cell_area_um2,4010.68
 rau-a,core_area_um2,158615
 rau-a,die_area_um2,160616
 rau-a,excepted_endpoints,756
 rau-a,exceptions,16
-rau-a,hold_slack_ns,0.010198
+rau-a,hold_slack_ns,0.011642
 rau-a,max_delays_ns,0.8928
 rau-a,period_ns,0.8928
-rau-a,power_mw,242.631
-rau-a,setup_slack_ns,0.012077
+rau-a,power_mw,242.667
+rau-a,setup_slack_ns,0.012497
 rau-a,synth_cells,10390
 rau-a,tile_cycles_per_8_products,32938
 rau-a,timed_endpoints,21527
-rau-a,wire_length_um,684793
+rau-a,wire_length_um,684794
 rau-b,bench_lane_products,4
 rau-b,bench_tile_cycles,65876
 rau-b,bench_tile_end_ns,59951.1
 rau-b,bench_tile_start_ns,1189.7
-rau-b,cell_area_um2,3561.97
+rau-b,cell_area_um2,3608.4
 rau-b,core_area_um2,152029
 rau-b,die_area_um2,154010
 rau-b,excepted_endpoints,756
 rau-b,exceptions,16
-rau-b,hold_slack_ns,0.012175
+rau-b,hold_slack_ns,0.016335
 rau-b,max_delays_ns,0.8928
 rau-b,period_ns,0.8928
-rau-b,power_mw,241.7
-rau-b,setup_slack_ns,0.014368
+rau-b,power_mw,241.728
+rau-b,setup_slack_ns,0.007026
 rau-b,synth_cells,10390
 rau-b,tile_cycles_per_8_products,32938
 rau-b,timed_endpoints,21527
-rau-b,wire_length_um,668792
+rau-b,wire_length_um,669755
 rau_lane,bench_lane_products,4
 rau_lane,bench_tile_cycles,65876
 rau_lane,bench_tile_end_ns,59951.1

@@ -145,3 +145,25 @@ global_route,36.1,189.9,0.0,0.0,22.3,10.6,0,-,3425.8,rau,b,3591e57
 detail_route,30.3,188.5,0.0,0.0,32.7,16.9,0,0,3549.2,rau,b,3591e57
 trim,8.6,186.0,0.0,0.0,35.3,16.9,0,0,3562.0,rau,b,3591e57
 final,8.6,186.0,0.0,0.0,35.3,16.9,0,0,3562.0,rau,b,3591e57
+cts,31.1,165.0,0.0,0.0,21.7,14.8,-,-,6606.4,rau_lane,a,a7d121c
+global_route,18.0,163.0,0.0,0.0,31.7,15.0,1,-,6646.4,rau_lane,a,a7d121c
+detail_route,23.5,169.2,0.0,0.0,19.2,10.4,-,0,6646.4,rau_lane,a,a7d121c
+final,23.5,169.2,0.0,0.0,19.2,10.4,-,0,6646.4,rau_lane,a,a7d121c
+cts,16.3,139.3,0.0,0.0,39.4,5.5,-,-,1465.6,rau_prefix,a,a7d121c
+global_route,37.9,149.6,0.0,0.0,43.5,15.0,0,-,1494.6,rau_prefix,a,a7d121c
+detail_route,40.9,154.9,0.0,0.0,26.5,11.6,-,0,1494.6,rau_prefix,a,a7d121c
+final,40.9,154.9,0.0,0.0,26.5,11.6,-,0,1494.6,rau_prefix,a,a7d121c
+cts,36.2,147.4,0.0,0.0,35.4,9.1,-,-,1489.9,rau_prefix,b,a7d121c
+global_route,11.7,138.4,0.0,0.0,41.1,15.3,121,-,1524.6,rau_prefix,b,a7d121c
+detail_route,40.9,154.7,0.0,0.0,38.1,8.5,-,0,1524.6,rau_prefix,b,a7d121c
+final,40.9,154.7,0.0,0.0,38.1,8.5,-,0,1524.6,rau_prefix,b,a7d121c
+cts,4.5,174.6,0.0,0.0,11.8,10.0,-,-,3193.0,rau,a,a7d121c
+global_route,0.7,175.9,0.0,0.0,21.1,9.6,0,-,3877.8,rau,a,a7d121c
+detail_route,29.6,171.8,0.0,0.0,32.6,17.1,0,0,3975.4,rau,a,a7d121c
+trim,17.4,191.7,0.0,0.0,29.4,14.5,0,0,4010.7,rau,a,a7d121c
+final,17.4,191.7,0.0,0.0,29.4,14.5,0,0,4010.7,rau,a,a7d121c
+cts,16.0,183.3,0.0,0.0,20.9,10.0,-,-,3066.5,rau,b,a7d121c
+global_route,36.1,189.9,0.0,0.0,22.3,10.6,0,-,3425.8,rau,b,a7d121c
+detail_route,30.3,188.5,0.0,0.0,32.7,16.9,0,0,3549.2,rau,b,a7d121c
+trim,2.7,170.7,0.0,0.0,37.1,17.1,0,0,3608.4,rau,b,a7d121c
+final,2.7,170.7,0.0,0.0,37.1,17.1,0,0,3608.4,rau,b,a7d121c
