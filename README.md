@@ -82,6 +82,18 @@ Open, and thin:
 - Figures that rest on the typical-only SRAM views or on a partition's
   abstract are estimates (marked `est.` in the integration notes).
 
+## Release 1.0
+
+Release 1.0 is commit a7d121c with the layouts and runs above. After
+`make signoff`, the release runs (`signoff run --release`, which add the
+comparison with `runs/signoff.csv` and fail on any open item) ran in the
+same checkout, 20:02 to 21:13 (71 minutes, the three partitions side by
+side, then both tops): all five levels end in SIGNOFF PASS, 29 checks for
+each partition and 30 for each top (`runs/signoff_release.txt`). The
+release is signed off at every level and in both revisions. What the list
+above leaves open are the plan's own aims (port skew of 30 ps in revision
+A at FF) and thin margins, none of them a sign-off item.
+
 ## Use
 
 The tools needed are the team's synthesis, layout, simulation and equivalence
