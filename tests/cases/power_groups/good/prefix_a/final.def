@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN prefix_a ;
+END DESIGN
