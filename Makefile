@@ -112,7 +112,7 @@ CI_FLOW ?= $(if $(wildcard flow/flow.mk),place-rau_lane $(CI_EQUIV))
 # placed netlist; the known-output check reads every synthesized netlist;
 # the flat drop's power tables and the integration figures are checked on
 # their own cases
-CI_CHECKS ?= xcheck scan-flush check-layout flat-ir-test integration-figures-test power-groups-test
+CI_CHECKS ?= xcheck scan-flush check-layout flat-ir-test integration-figures-test power-groups-test handoff-sdc-test
 ci: export DFT_LEVELS = rau_lane
 CI_STEPS = signoff-ci $(CI_FLOW) $(addprefix early-,$(SIGNOFF_LEVELS)) $(CI_CHECKS)
 

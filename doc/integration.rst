@@ -30,21 +30,81 @@ Hand-off views
 ``build/handoff/REVISION/LEVEL``, for the levels ``rau``, ``rau_prefix`` and
 ``rau_lane``:
 
-=====================  =========================================================
-file                   content
-=====================  =========================================================
-``LEVEL.gds``          layout, the top's with its partitions' layouts
-``LEVEL.v``            routed netlist
-``LEVEL_physical.v``   routed netlist with every physical cell and the supply pins
-``LEVEL.spef``         parasitics of the routed layout
-``LEVEL.lef``          abstract
-``LEVEL_CORNER.lib``   timing model for the slow, typical and fast corners
-``LEVEL_MODE.sdc``     constraints of the ``func`` and ``shift`` modes
-``MANIFEST.tsv``       one for each revision: size, SHA-256 and commit of every
-                       file, and whether the tree was clean
-=====================  =========================================================
+=========================  ===========================================================
+file                       content
+=========================  ===========================================================
+``LEVEL.gds``              layout, the top's with its partitions' layouts
+``LEVEL.v``                routed netlist
+``LEVEL_physical.v``       routed netlist with every physical cell and the supply pins
+``LEVEL.spef``             parasitics of the routed layout
+``LEVEL.lef``              abstract
+``LEVEL_CORNER.lib``       timing model for the slow, typical and fast corners
+``LEVEL_MODE_CORNER.sdc``  constraints of the ``func`` and ``shift`` modes at the
+                           slow, typical and fast corners
+``MANIFEST.tsv``           one for each revision: size, SHA-256 and commit of every
+                           file, and whether the tree was clean
+=========================  ===========================================================
 
 The lane files are the same in both revisions.
+
+Constraints
+-----------
+
+Each level has six constraints files, one for each mode and corner. A file
+goes with the routed netlist ``LEVEL.v`` and the parasitics ``LEVEL.spef``
+of its level and revision, and with the Liberty files of its corner: the
+kit's cells at that corner (SS, TT or FF), in a partition the SRAMs'
+typical view, and at the top the partitions' ``rau_lane_CORNER.lib`` and
+``rau_prefix_CORNER.lib`` of the same revision, with their abstracts. A
+file holds SDC commands alone. It sources nothing, names no file and sets
+no variable. Times are in ps and capacitances in fF, and the first command,
+``set_units``, makes a timer whose libraries use other units warn.
+
+The port budgets are the fixed numbers of the table in Port budgets. Each
+counts from the clock arrival at one register of its clock, the register
+whose arrival (midway between early and late) lies nearest the mean arrival
+of the level's registers on the released layout at that corner, and the
+file names that register with ``-reference_pin``. The project's own
+constraints pick the register again whenever they are read, so on another
+extraction or layout they would count from another one. The hand-off file
+keeps the register of the released layout. It differs from one corner to
+the next, and so does the late arrival that an input's maximum delay starts
+from, so each corner has a file of its own. At the top of revision A, the
+register nearest the mean at all three corners at once lies up to 0.46 ps
+from each corner's own (release 1.0, commit a7d121c), which one file could
+not hold to 0.1 ps.
+
+``make handoff`` writes the files. For each level, revision, mode and
+corner, the router reads the final layout, its parasitics, the libraries of
+that corner and ``constraints/LEVEL_MODE.sdc`` with the clocks propagated,
+and writes the constraints out as its timer holds them. Every file is then
+checked twice:
+
+* Its text holds SDC commands alone, without a variable, procedure or
+  absolute path, one reference register for each clock, and at every port
+  the minimum and maximum delay of ``scripts/handoff_sdc_budgets.tsv``.
+* A fresh session of the router reads it with the hand-off netlist,
+  parasitics, abstracts and timing views alone, with ``source`` refused.
+  The worst setup and hold slack, and every port's arrival and slack at
+  both sides, must lie within 0.1 ps of those of the session that wrote the
+  file.
+
+On the final layouts of release 1.0 (the clean build of commit a7d121c),
+the 36 files of both revisions agreed with the project's constraints to the
+last written digit (0.0001 ps).
+
+With the hand-off parasitics, which are the router's own extraction, the
+files give the router's figures. Sign-off extracts each layout again and
+times it in OpenROAD, so its figures differ. Its clock arrives later (at
+the slow corner, 545.7 ps at the top of revision A against 533.7 ps in the
+flat sessions, which read the router's extraction; see Clocks), its
+constraints pick other registers, and it takes an output's required time
+from the reference register's late arrival for setup and early arrival for
+hold, where the router takes the early arrival for setup and the late one
+for hold and credits the clock path that the two registers share. The run
+record "Flow timing against sign-off" gives these differences by level and
+interface. A timer reads the reference register of a hand-off file as it
+reads that of the project's constraints.
 
 Pins
 ----

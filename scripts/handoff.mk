@@ -9,10 +9,12 @@ HANDOFF_MODES = func shift
 handoff_results = $(BUILD)/$(1)$(if $(filter b,$(2)),$(if $(filter rau_lane,$(1)),,_b))
 handoff_physical = $(HANDOFF_DIR)/work/$(notdir $(1))_physical.v
 handoff_sources = $(sort $(foreach revision,a b,$(foreach level,$(HANDOFF_LEVELS),$(call handoff_results,$(level),$(revision)))))
+handoff_sdc = $(HANDOFF_DIR)/work/sdc/$(notdir $(1))/$(2)
 
-# layout, netlists and parasitics from the final stage, abstract, timing
-# models and constraints from the views; the views' own copies of the
-# layout must match it
+# layout, netlists and parasitics from the final stage, abstract and
+# timing models from the views, constraints of each mode and corner as
+# written from the final layout; the views' own copies of the layout must
+# match it
 define handoff_level
 --file $(1) $(2)/final.gds $(1).gds \
 --file $(1) $(2)/final.v $(1).v \
@@ -20,18 +22,20 @@ define handoff_level
 --file $(1) $(2)/final.spef $(1).spef \
 --file $(1) $(2)/views/$(1).lef $(1).lef \
 $(foreach corner,$(HANDOFF_CORNERS),--file $(1) $(2)/views/$(1)_$(corner).lib $(1)_$(corner).lib) \
-$(foreach mode,$(HANDOFF_MODES),--file $(1) $(2)/views/$(1)_$(mode).sdc $(1)_$(mode).sdc) \
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+--file $(1) $(call handoff_sdc,$(2),$(1)_$(mode)_$(corner).sdc) $(1)_$(mode)_$(corner).sdc)) \
 --same $(2)/views/$(1).gds $(2)/final.gds \
 --same $(2)/views/$(1).v $(2)/final.v \
 $(if $(filter rau,$(1)),--same $(2)/views/$(1).spef $(2)/final.spef) \
 --components $(2)/final.def $(call handoff_physical,$(2))
 endef
 
-.PHONY: handoff handoff-netlists handoff-a handoff-b
+.PHONY: handoff handoff-netlists handoff-sdc handoff-a handoff-b handoff-sdc-check handoff-sdc-test
 
 handoff: layouts
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory handoff-netlists handoff-a handoff-b PNR_THREADS=$(HANDOFF_THREADS) || exit 1; \
+	$(MAKE) --no-print-directory handoff-netlists handoff-sdc handoff-a handoff-b PNR_THREADS=$(HANDOFF_THREADS) || exit 1; \
+	$(MAKE) --no-print-directory handoff-sdc-check PNR_THREADS=$(HANDOFF_THREADS) || exit 1; \
 	echo "handoff: $(HANDOFF_DIR) in $$(( $$(date +%s) - start )) s"
 
 # netlists with every physical cell and the supply pins, written again
@@ -49,9 +53,85 @@ handoff-netlists:
 	  fi; \
 	done
 
-handoff-a handoff-b: handoff-%: handoff-netlists
+# constraints of each mode and corner in plain commands: the project's own
+# read on the final layout with its parasitics and propagated clocks, so
+# that each port budget counts from the register nearest the mean clock
+# arrival at that corner, then written out by the router with that register
+# named. The timer's figures of the same session are kept to check the
+# written file against. The top is timed with its revision's partition
+# views, one session at a time
+handoff-sdc:
+	@for results in $(handoff_sources); do \
+	  folder=$$(basename $$results); level=$${folder%_b}; tail=$${folder#$$level}; \
+	  work=$(HANDOFF_DIR)/work/sdc/$$folder; \
+	  mkdir -p $$work; \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      name=$${level}_$${mode}_$$corner; \
+	      views=""; \
+	      if [ $$level = rau ]; then \
+	        views="$(BUILD)/rau_lane/views/rau_lane_$$corner.lib $(BUILD)/rau_prefix$$tail/views/rau_prefix_$$corner.lib"; \
+	      fi; \
+	      rm -f $$work/$$name.sdc $$work/$$name.tsv; \
+	      STEP=write DESIGN=$$level MODE=$$mode CORNER=$$corner RESULTS=$$results SDC=constraints/$${level}_$$mode.sdc \
+	        BLOCK_LIBS="$$views" OUT=$$work/$$name.sdc FIGURES=$$work/$$name.tsv \
+	        $(PNR) scripts/handoff_sdc.tcl > $$work/$$name.log 2>&1 \
+	        || { tail -5 $$work/$$name.log; echo "handoff: $$work/$$name.sdc not written"; exit 1; }; \
+	      echo "handoff: $$work/$$name.sdc, $$(grep '^write ' $$work/$$name.log)"; \
+	    done; \
+	  done; \
+	done
+
+handoff-a handoff-b: handoff-%: handoff-netlists handoff-sdc
 	@$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR)/$* \
 	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level),$(call handoff_results,$(level),$*)))
+
+# each handed-off constraints file: plain commands with the budgets of the
+# table, then read in a fresh session with the hand-off netlist, parasitics
+# and partition views alone, where it must give the figures of the project's
+# own constraints within 0.1 ps
+HANDOFF_SDC_BUDGETS = scripts/handoff_sdc_budgets.tsv
+
+handoff-sdc-check:
+	@status=0; \
+	for revision in a b; do \
+	  handoff=$(HANDOFF_DIR)/$$revision; \
+	  work=$(HANDOFF_DIR)/work/sdc/check_$$revision; \
+	  mkdir -p $$work; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    folder=$$level$$([ $$revision = b ] && [ $$level != rau_lane ] && echo _b); \
+	    for mode in $(HANDOFF_MODES); do \
+	      $(PYTHON) scripts/handoff_sdc.py text --budgets $(HANDOFF_SDC_BUDGETS) --level $$level --mode $$mode \
+	        $(foreach corner,$(HANDOFF_CORNERS),$$handoff/$$level/$${level}_$${mode}_$(corner).sdc) || status=1; \
+	      for corner in $(HANDOFF_CORNERS); do \
+	        name=$${level}_$${mode}_$$corner; \
+	        views=""; \
+	        abstracts=""; \
+	        if [ $$level = rau ]; then \
+	          views="$$handoff/rau_lane/rau_lane_$$corner.lib $$handoff/rau_prefix/rau_prefix_$$corner.lib"; \
+	          abstracts="$$handoff/rau_lane/rau_lane.lef $$handoff/rau_prefix/rau_prefix.lef"; \
+	        fi; \
+	        rm -f $$work/$$name.tsv; \
+	        if STEP=check DESIGN=$$level MODE=$$mode CORNER=$$corner HANDOFF=$$handoff \
+	          BLOCK_LIBS="$$views" BLOCK_LEFS="$$abstracts" FIGURES=$$work/$$name.tsv \
+	          $(PNR) scripts/handoff_sdc.tcl > $$work/$$name.log 2>&1; then \
+	          $(PYTHON) scripts/handoff_sdc.py figures --reference $(HANDOFF_DIR)/work/sdc/$$folder/$$name.tsv \
+	            $$work/$$name.tsv || status=1; \
+	        else \
+	          grep -m 3 -i error $$work/$$name.log; \
+	          echo "handoff-sdc: $$handoff/$$level/$$name.sdc does not read alone ($$work/$$name.log)"; \
+	          status=1; \
+	        fi; \
+	      done; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# the checks on a written file and on the timer's figures, each of which a
+# spoilt copy must fail
+handoff-sdc-test:
+	sh tests/handoff_sdc/run.sh
 
 # revision B's lanes against revision A's: the lane views both tops were
 # laid out with, the lane files each revision hands off, the lane cell in
@@ -61,7 +141,8 @@ LANE_IDENTITY_DEF_B ?= $(BUILD)/rau_b/final.def
 LANE_IDENTITY_GDS_A ?= $(BUILD)/rau/final.gds
 LANE_IDENTITY_GDS_B ?= $(BUILD)/rau_b/final.gds
 lane_handoff_files = rau_lane.gds rau_lane.v rau_lane_physical.v rau_lane.spef rau_lane.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),rau_lane_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),rau_lane_$(mode).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),rau_lane_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rau_lane_$(mode)_$(corner).sdc))
 
 .PHONY: lane-identity lane-identity-check lane-identity-test
 
