@@ -125,14 +125,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_budgets
 report_clock_skew
 report_clock_latency -clock clk > $results/cts_latency.rpt
+source flow/scan_order.tcl
+estimate_parasitics -placement
+read_budgets
 
-# setup at the slow corner, then hold at both, with a margin for the
-# extraction to come and the hold of 55 ps at the SRAM inputs
+# setup at the slow corner; hold waits for the global routes, since
+# buffers added here on placement estimates stay when the wires show them
+# unneeded (on the lane, 271 hold buffers in the end against 428 with a
+# repair here to no margin)
 repair_timing -setup -setup_margin $setup_margin
 report_checks -path_delay min -group_path_count 2000 -format end > $results/cts_hold_before.rpt
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 source flow/utilization.tcl

@@ -83,19 +83,20 @@ estimate_parasitics -placement
 read_budgets
 report_clock_latency -scenes slow > $results/cts_latency.rpt
 report_clock_latency -scenes fast >> $results/cts_latency.rpt
+source flow/scan_order.tcl
+estimate_parasitics -placement
 
 # slew and load after the tree, scan_en included and free, as it is in
 # shift mode, since its nets behind the port's buffer count as constant
-# otherwise and kept 60 loads a buffer (0.42 ns of slew); then setup at the slow
-# corner and hold at both, with some hold in hand for the coupling and
-# extraction to come
+# otherwise and kept 60 loads a buffer (0.42 ns of slew); then setup at the
+# slow corner. Hold waits for the wires: the trim on the routed layout
+# still moves the taps, and buffers added here on placement estimates stay
+# where the wires show them unneeded
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin 20
 read_budgets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-set hold_margin 10.0
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 source flow/utilization.tcl

@@ -12,6 +12,15 @@ detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations"
 
+# setup and hold once more on the extracted routes, and what changes is
+# routed again
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+read_budgets
+repair_on_routes $rules $setup_margin $routed_hold_margin $results/route_drc.rpt
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after the repair"
+
 # ASAP7 gives no antenna rules, so this finds nothing there; the router
 # mends what another kit's rules show
 set antennas [check_antennas -report_file $results/route_antenna.rpt]
@@ -23,6 +32,7 @@ write_def $results/route.def
 # timing on the extracted wires
 set spef $results/route.spef
 source flow/extract.tcl
+read_budgets
 foreach corner {slow fast} {
   puts "slack $corner: setup [worst_slack -max -corner $corner], hold [worst_slack -min -corner $corner]"
 }

@@ -25,6 +25,7 @@ write_verilog -remove_cells [list {*}$fillers TAPCELL_ASAP7_75t_L] $results/fina
 
 set spef $results/final.spef
 source flow/extract.tcl
+read_budgets
 foreach corner {slow fast} {
   puts "slack $corner: setup [worst_slack -max -corner $corner], hold [worst_slack -min -corner $corner]"
 }

@@ -35,6 +35,7 @@ global_route -congestion_report_file $results/congestion.rpt
 puts "overflow: [overflow] gcell edges"
 
 estimate_parasitics -global_routing
+read_budgets
 foreach corner {slow fast} {
   puts "routed slack $corner: setup [worst_slack -max -corner $corner], hold [worst_slack -min -corner $corner]"
 }
@@ -54,6 +55,7 @@ puts "overflow: $overflow gcell edges"
 source flow/utilization.tcl
 
 estimate_parasitics -global_routing
+read_budgets
 foreach corner {slow fast} {
   puts "slack $corner: setup [worst_slack -max -corner $corner], hold [worst_slack -min -corner $corner]"
 }

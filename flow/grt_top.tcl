@@ -92,7 +92,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin 20
 read_budgets
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 10.0
+repair_timing -hold -hold_margin 0.0
 detailed_placement
 global_route -end_incremental
 

@@ -31,9 +31,11 @@ set routed_hold_margin 17.0
 # register 30 ps ahead of the mean, so every input came that much early and
 # took hold buffers for it. Each stage reads them again once it has its
 # parasitics
+source flow/output_hold.tcl
 proc read_budgets {} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  match_output_hold
 }
 
 # markers in a report of the router's checker

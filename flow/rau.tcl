@@ -27,7 +27,17 @@ set area_per_period 20
 
 # clock offsets of the top's tree, kept by the trim on the routed layout
 # too: a group that only captures from input ports comes this much after
-# the mean arrival, which its inputs need, and the prefix partition this
-# much before the top's registers that face it
-set capture_lag 12.0
+# the mean arrival, and the prefix partition this much before the top's
+# registers that face it. The lag is 0: the inputs' minimum delay counts
+# from the mean arrival, so each ps of lag asked for a ps more of hold
+# buffers at the fast corner, which cost about twice that in setup at the
+# slow corner (12 ps in release 1.0)
+set capture_lag 0.0
 set prefix_lead 20.0
+
+# scan chains step to a leaf whose clock comes later only where no other
+# leaf lies within 100 um more, and then to the nearest such leaf
+# (flow/scan_order.tcl): going to the latest leaf instead made the chains
+# 3.7 times as long and left 5,000 routing violations in the channels
+set scan_order_reach 100.0
+set scan_order_climb nearest

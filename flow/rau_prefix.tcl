@@ -18,4 +18,11 @@ if {$revision eq "b"} {
 set core_margin 0.54
 set row_halo 0.5
 set place_density 0.6
+
+# the SRAM clock pins take their buffer three levels above the nearest
+# leaf: at two, revision B's SRAM clocks led the registers by 3.6 ps only,
+# and the repair padded the SRAM inputs for their hold of 55 ps (hold cells
+# of the partition, same flow otherwise: 587 to 492 in revision A, 864 to
+# 764 in B; the lane, at three, rose from 376 to 692 and stays at two)
+set sram_clock_levels 3
 set area_per_period 1.2

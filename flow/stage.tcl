@@ -6,8 +6,20 @@ set results $::env(RESULTS)
 set clock_slew 70
 set clock_skew 20
 set setup_margin 10
-set hold_margin 15
+# hold is repaired where the parasitics are known: on the global routes
+# to no margin, and on the extracted routes to the 6 ps by which the flow,
+# with its budgets read after the parasitics, read hold better than
+# sign-off near failing (runs/flow_correlation.rst)
+set hold_margin 0
+set routed_hold_margin 6
 set sram_clock_levels 2
+# a scan chain steps to a leaf whose clock comes later only where no other
+# leaf lies within this many um more, and then to the latest leaf
+# (flow/scan_order.tcl): a partition's wires are short, and a lane kept
+# 157 to 176 hold buffers on its chains when it stepped to the nearest
+# leaf instead, against 27 to 96 this way
+set scan_order_reach 100.0
+set scan_order_climb latest
 set route_adjustment 0.2
 set route_setup_share 0.02
 source flow/$design.tcl
@@ -15,6 +27,18 @@ source flow/corners.tcl
 
 # repairs add no SLVT cell, which keeps the share under the 28% limit
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+# port budgets count from the mean clock arrival at the registers, which
+# only the wires show: each stage reads the constraints again once it has
+# its parasitics (runs/flow_correlation.rst: read before them, the flow
+# read up to 15 ps more hold slack at the prefix partition's inputs than
+# sign-off, and 6 ps after)
+source flow/output_hold.tcl
+proc read_budgets {} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  match_output_hold
+}
 
 # runs/table.csv gets one row a stage: slack at each corner, overflow,
 # router violations and cell area

@@ -115,8 +115,7 @@ no fault of the view: their paths start at the top's ports, whose budgets
 count from the mean clock arrival of the session's registers, and in the
 flat session that mean takes in the partitions' registers too.
 
-The candidates that the brief of this check named were each seen to be
-carried: the views give an early and a late arc for every output (early in
+What a timing view could drop was each seen to be carried: the views give an early and a late arc for every output (early in
 the group with an ``sdf_cond``, 7.7 ps below the late one at
 ``bkw_data[0]``, slow), the common clock path of a partition output path is
 credited the same in both sessions (13.45 ps on the path above), the arcs
