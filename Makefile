@@ -130,7 +130,7 @@ ci:
 	@[ ! -s $(BUILD)/ci/failed ]
 
 # every layout and its hand-off views, both revisions; the lane is shared
-.PHONY: layouts views signoff signoff-levels signoff-figures
+.PHONY: layouts views signoff signoff-levels
 
 layouts:
 	$(MAKE) --no-print-directory layout-rau_lane
@@ -176,10 +176,6 @@ signoff: signoff-levels
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-ir || status=1; \
 	exit $$status
-
-# runs/signoff.csv from the whole sign-off runs of this build
-signoff-figures:
-	$(PYTHON) scripts/signoff_figures.py table --signoff $(BUILD)/signoff --out runs/signoff.csv
 
 FORCE:
 

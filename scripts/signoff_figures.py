@@ -1,9 +1,8 @@
-"""Figures of each level's whole sign-off run, from the run's report.json.
+"""Figures of two builds' whole sign-off runs side by side, from each run's report.json.
 
-table: writes runs/signoff.csv (name, figure, value) for the five runs.
-compare: prints a Markdown table of two builds' runs side by side, for the
-README's release tables. Stops on a missing report, a run that did not end
-in SIGNOFF PASS, or a missing figure of the core set.
+Prints a Markdown table for the README's release notes. Stops on a missing
+report, a run that did not end in SIGNOFF PASS, or a missing figure of the
+core set. (runs/signoff.csv is the sign-off command's own record.)
 """
 import argparse
 import json
@@ -14,17 +13,6 @@ RUNS = ["rau_lane", "rau_prefix-a", "rau_prefix-b", "rau-a", "rau-b"]
 
 # figures that every whole run reports
 CORE = ["placed_cells", "cell_area_um2", "power_mw", "setup_slack_ns", "hold_slack_ns", "ir_drop_pct"]
-
-# figures written to the table where the run has them
-TABLE = CORE + [
-    "synth_cells", "die_area_um2", "core_area_um2", "utilisation_pct", "wire_length_um",
-    "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
-    "leakage_power_mw", "workload_energy_nj", "port_skew_ns", "clock_skew_ns", "clock_latency_ns",
-    "clock_slew_ps", "period_ns", "timed_endpoints", "exceptions", "excepted_endpoints",
-    "max_delays_ns", "bench_tile_cycles", "bench_lane_products", "bench_tile_start_ns",
-    "bench_tile_end_ns", "tile_cycles_per_8_products",
-]
-
 
 def load(folder, run):
     path = os.path.join(folder, run, "report.json")
@@ -40,18 +28,6 @@ def load(folder, run):
     if missing:
         sys.exit(f"signoff_figures: {path} lacks {', '.join(missing)}")
     return figures
-
-
-def table(args):
-    rows = ["name,figure,value"]
-    for run in RUNS:
-        figures = load(args.signoff, run)
-        for name in TABLE:
-            if name in figures:
-                rows.append(f"{run},{name},{figures[name]:g}")
-    with open(args.out, "w") as handle:
-        handle.write("\n".join(rows) + "\n")
-    print(f"signoff_figures: {len(rows) - 1} figures of {len(RUNS)} runs in {args.out}")
 
 
 def compare(args):
@@ -75,18 +51,9 @@ def compare(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    sub = parser.add_subparsers(dest="command", required=True)
-    one = sub.add_parser("table")
-    one.add_argument("--signoff", required=True)
-    one.add_argument("--out", required=True)
-    two = sub.add_parser("compare")
-    two.add_argument("--before", required=True)
-    two.add_argument("--after", required=True)
-    args = parser.parse_args()
-    if args.command == "table":
-        table(args)
-    else:
-        compare(args)
+    parser.add_argument("--before", required=True, help="signoff folder of the earlier build")
+    parser.add_argument("--after", required=True, help="signoff folder of the later build")
+    compare(parser.parse_args())
 
 
 if __name__ == "__main__":
