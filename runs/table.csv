@@ -167,3 +167,25 @@ global_route,36.1,189.9,0.0,0.0,22.3,10.6,0,-,3425.8,rau,b,a7d121c
 detail_route,30.3,188.5,0.0,0.0,32.7,16.9,0,0,3549.2,rau,b,a7d121c
 trim,2.7,170.7,0.0,0.0,37.1,17.1,0,0,3608.4,rau,b,a7d121c
 final,2.7,170.7,0.0,0.0,37.1,17.1,0,0,3608.4,rau,b,a7d121c
+cts,31.1,155.5,0.0,0.0,-13.5,-15.8,-,-,6459.1,rau_lane,a,51edb5b
+global_route,20.8,163.2,0.0,0.0,24.7,9.3,1,-,6479.5,rau_lane,a,51edb5b
+detail_route,24.6,171.4,0.0,0.0,10.4,7.1,-,0,6479.5,rau_lane,a,51edb5b
+final,24.6,171.4,0.0,0.0,10.4,7.1,-,0,6479.5,rau_lane,a,51edb5b
+cts,43.2,155.0,0.0,0.0,4.8,-10.9,-,-,1404.5,rau_prefix,a,51edb5b
+global_route,53.9,162.0,0.0,0.0,40.8,11.8,0,-,1474.6,rau_prefix,a,51edb5b
+detail_route,55.3,172.7,0.0,0.0,27.1,8.5,-,0,1474.6,rau_prefix,a,51edb5b
+final,55.3,172.7,0.0,0.0,27.1,8.5,-,0,1474.6,rau_prefix,a,51edb5b
+cts,42.1,161.3,0.0,0.0,-4.9,-12.7,-,-,1403.6,rau_prefix,b,51edb5b
+global_route,41.7,156.1,0.0,0.0,31.3,5.2,26,-,1471.2,rau_prefix,b,51edb5b
+detail_route,55.9,171.0,0.0,0.0,33.8,11.8,-,0,1476.1,rau_prefix,b,51edb5b
+final,55.9,171.0,0.0,0.0,33.8,11.8,-,0,1476.1,rau_prefix,b,51edb5b
+cts,43.6,180.5,0.0,0.0,-39.7,-38.6,-,-,2920.5,rau,a,51edb5b
+global_route,39.9,176.8,0.0,0.0,15.4,1.2,0,-,3475.3,rau,a,51edb5b
+detail_route,15.9,169.2,0.0,0.0,27.9,17.1,0,0,3724.6,rau,a,51edb5b
+trim,12.4,192.6,0.0,0.0,3.9,5.9,0,0,3721.6,rau,a,51edb5b
+final,12.4,192.6,0.0,0.0,3.9,5.9,0,0,3721.6,rau,a,51edb5b
+cts,30.2,181.5,0.0,0.0,-35.8,-29.0,-,-,2922.7,rau,b,51edb5b
+global_route,27.6,186.4,0.0,0.0,13.4,0.1,0,-,3348.6,rau,b,51edb5b
+detail_route,24.5,170.6,0.0,0.0,40.9,17.0,0,0,3535.8,rau,b,51edb5b
+trim,1.2,185.3,0.0,0.0,28.9,17.0,0,0,3640.2,rau,b,51edb5b
+final,1.2,185.3,0.0,0.0,28.9,17.0,0,0,3640.2,rau,b,51edb5b
