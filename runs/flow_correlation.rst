@@ -247,6 +247,39 @@ the flow read +14.5 and +17.1 ps. Revision B's feature bus input reads
 4.3 ps worse in the flow than at sign-off, as at ``3591e57`` (5.8 ps); the
 tables above were not made again for this build.
 
+
+Clean build at 51edb5b
+----------------------
+
+``make flow-correlation`` on the clean build at ``51edb5b`` (the flow of
+release 1.1: partitions read their budgets after each stage's parasitics,
+every level times output hold as sign-off does), the same sessions and the
+same comparison as above. Flow less sign-off, in ps:
+
+==============  ================  ================  ================  =================
+level           setup slow,       hold slow,        hold fast,        after budgets,
+                worst / near      worst / near      worst / near      near: setup, hold
+==============  ================  ================  ================  =================
+rau_lane        -8.9 / -3.4       -4.8 / +4.4       -2.1 / +5.6       -3.4, +5.6
+rau_prefix A    -8.6 / -8.1       +8.1 / +12.8      +6.1 / +8.6       -1.8, +4.4
+rau_prefix B    +0.5 / +0.5       +0.2 / +4.0       +0.0 / +6.0       -1.2, +6.0
+rau A           +5.2 / +14.0      -2.4 / +6.2       +0.1 / +13.0      (the same)
+rau B           -0.9 / +7.2       -3.5 / +11.9      +0.8 / +25.7      (the same)
+==============  ================  ================  ================  =================
+
+The first three columns are the session ``flow``, which reads a
+partition's budgets before its parasitics as release 1.0's flow did; the
+partitions' final stage at ``51edb5b`` reads them after, as the last
+column does. So read, the partitions' flow lies within 6.0 ps of sign-off
+at every endpoint near failing at the fast corner, which the routed hold
+margin of 6 ps just covers. The tops still read
+hold up to 13.0 ps (A) and 25.7 ps (B) better than sign-off at single
+endpoints near failing at the fast corner, though the worst hold slacks
+agree within 0.8 ps. With sign-off's extraction and one corner a session
+every level lies within 1.5 ps at every endpoint (the sessions
+``extraction`` and ``alone``). The tables of the sections above are those
+of release 1.0 and were not made again.
+
 Not checked
 -----------
 

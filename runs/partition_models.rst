@@ -88,22 +88,24 @@ Views against flat timing
 
 Slack through each partition pin, view less flat, in ps (positive where the
 view is optimistic), the least, mean and largest over the pins of an
-interface:
+interface, on the clean build at ``51edb5b`` (``make partition-models``):
 
-============  =========  ========  ====================  ====================  ====================  ====================
-partition     interface  pins      setup, slow           hold, slow            setup, fast           hold, fast
-============  =========  ========  ====================  ====================  ====================  ====================
-prefix, B     bkw, bvw   40 each   -1.6 / -0.9 / +0.4    -1.5 / +0.3 / +1.0    -0.9 / -0.1 / +2.0    -2.7 / -0.2 / +0.7
-prefix, B     bke, bve   40 each   -1.7 / -0.9 / +0.0    -1.2 / +0.4 / +0.9    -0.9 / -0.3 / +1.5    -2.3 / -0.1 / +0.6
-prefix, B     offsets    170       -0.3 / +0.1 / +0.2    -0.2 / -0.1 / +0.3    -0.4 / -0.1 / +0.0    -0.0 / +0.2 / +0.5
-prefix, B     pf         267       -7.2 / -6.6 / -6.4    +8.7 / +8.8 / +9.4    +7.4 / +7.9 / +8.0    -6.4 / -6.3 / -5.8
-prefix, A     bkw, bvw   40 each   -1.2 / -0.4 / +0.4    -0.6 / +0.0 / +0.8    -0.8 / -0.1 / +1.0    -1.5 / -0.3 / +0.5
-prefix, A     pf         267       -9.3 / -9.2 / -9.2    +9.7 / +9.8 / +9.8    +3.7 / +3.8 / +3.8    -1.5 / -1.5 / -1.4
-lanes         bk, bv     156 each  -1.6 / +2.1 / +2.6    -3.0 / -2.5 / +0.9    -3.0 / +0.8 / +1.5    -1.6 / -0.8 / +2.4
-lanes         cl         260       +2.2 / +2.5 / +2.5    -3.0 / -2.9 / -2.6    +0.8 / +1.1 / +1.2    -1.3 / -1.2 / -0.9
-lanes         rl out     260       -4.8 / -3.4 / -2.9    +1.8 / +2.6 / +3.7    -2.3 / -1.4 / -0.2    -0.1 / +1.0 / +1.7
-lanes         next, cap  4 each    -5.0 / -3.8 / -3.2    +2.4 / +2.7 / +3.1    -2.0 / -1.4 / -0.9    -0.6 / +0.5 / +1.3
-============  =========  ========  ====================  ====================  ====================  ====================
+============  =========  ========  ======================  ======================  ======================  ======================
+partition     interface  pins      setup, slow              hold, slow              setup, fast             hold, fast
+============  =========  ========  ======================  ======================  ======================  ======================
+prefix, B     bkw, bvw   40 each   -2.2 / -1.1 / +0.2       -0.4 / +0.6 / +1.8      -1.0 / -0.3 / +2.0      -2.0 / -0.1 / +0.5
+prefix, B     bke, bve   40 each   -1.9 / -1.2 / -0.6       -0.4 / +0.6 / +1.2      -0.9 / -0.4 / +1.0      -2.1 / +0.1 / +0.6
+prefix, B     offsets    170       -0.1 / +0.3 / +0.4       -0.5 / -0.4 / -0.0      -0.3 / +0.0 / +0.1      -0.1 / +0.0 / +0.4
+prefix, B     pf         267       -22.6 / -22.2 / -22.0    +21.0 / +21.1 / +21.5   -3.3 / -2.9 / -2.8      +3.7 / +3.8 / +4.1
+prefix, A     bkw, bvw   40 each   -1.1 / -0.3 / +2.1       -2.6 / -0.1 / +1.0      -1.1 / +0.1 / +3.6      -3.8 / -0.3 / +0.7
+prefix, A     bke, bve   40 each   -1.2 / -0.5 / -0.1       -0.4 / +0.1 / +0.8      -0.9 / -0.3 / +0.8      -1.4 / -0.1 / +0.2
+prefix, A     offsets    170       -0.3 / -0.1 / +0.0       -0.0 / +0.1 / +0.3      -0.2 / +0.0 / +0.1      -0.1 / +0.0 / +0.2
+prefix, A     pf         267       -16.7 / -16.7 / -16.7    +16.8 / +16.8 / +16.8   +0.5 / +0.5 / +0.5      +3.2 / +3.2 / +3.2
+lanes         bk, bv     156 each  -1.0 / +2.3 / +2.7       -3.1 / -2.6 / +0.8      -2.6 / +0.8 / +1.2      -1.3 / -0.9 / +2.6
+lanes         cl         260       +2.5 / +2.6 / +2.6       -3.1 / -3.0 / -3.0      +1.0 / +1.0 / +1.1      -1.3 / -1.2 / -1.1
+lanes         rl out     260       -4.1 / -3.3 / -3.1       +2.4 / +2.6 / +3.3      -1.9 / -1.4 / -1.2      +0.9 / +1.0 / +1.4
+lanes         next, cap  4 each    -3.8 / -3.4 / -3.1       +2.5 / +2.8 / +3.1      -1.8 / -1.6 / -1.3      +1.0 / +1.1 / +1.3
+============  =========  ========  ======================  ======================  ======================  ======================
 
 The lanes' rows hold for both revisions (the lanes are the same, and the
 figures differ by under 0.5 ps); the prefix partition's control inputs

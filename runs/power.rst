@@ -242,6 +242,63 @@ The bit shares of the groups that run most of the time (10 to 48%) are the
 ordinary activity of data registers, which no gate short of one for every
 register removes.
 
+
+Power by group, clean build at 51edb5b
+--------------------------------------
+
+The flow of release 1.1 (scan chains ordered on the clock tree, hold
+repaired where the parasitics are known, output hold timed as sign-off
+times it), whole sign-off runs of the clean checkout of ``make signoff`` at
+``51edb5b`` (all five SIGNOFF PASS), same commands. Power in mW:
+
+================================  ======  ========  ========  =====  =====  =======  =======
+group                             lane    prefix A  prefix B  top A  top B  block A  block B
+================================  ======  ========  ========  =====  =====  =======  =======
+clock tree                         3.111     1.196     1.198  4.429  4.347   18.070   17.990
+   clock gates                     0.038     0.025     0.021  0.051  0.050    0.227    0.222
+   tree buffers and inverters      3.073     1.170     1.178  2.251  2.249   15.716   15.721
+   delay steps and trim buffers        0         0         0  2.127  2.048    2.127    2.048
+registers                          9.525     2.497     2.446  2.107  2.122   42.705   42.669
+   scan flip-flops                 9.525     2.497     2.446  2.097  2.112   42.695   42.660
+   other flip-flops and latches        0         0         0  0.010  0.010    0.010    0.010
+combinational                      5.230     0.760     0.768  1.378  1.205   23.059   22.894
+   logic                           4.686     0.433     0.480  0.151  0.170   19.327   19.392
+   repeaters                       0.531     0.325     0.284  0.887  0.853    3.336    3.261
+   hold cells                      0.014     0.002     0.004  0.339  0.183    0.396    0.241
+SRAMs, Liberty (est.)              9.047    24.148    24.160      0      0   60.337   60.348
+SRAMs, allowance (est.)           12.000    48.000    48.000      0      0   96.000   96.000
+leakage, all cells                 0.407     1.033     1.034  0.027  0.030    2.689    2.693
+   of which SRAMs (est.)           0.387     1.031     1.031      0      0    2.578    2.578
+total                             39.321    77.634    77.606  7.941  7.705  242.859  242.595
+================================  ======  ========  ========  =====  =====  =======  =======
+
+Against release 1.0, in mW:
+
+==========  ===========  ===========  =========================================
+level       a7d121c      51edb5b      by group
+==========  ===========  ===========  =========================================
+lane        39.178       39.321       registers +0.164, clock tree +0.023,
+                                      combinational -0.043 (hold cells -0.066)
+prefix A    77.554       77.634       registers +0.074, clock tree +0.027
+prefix B    77.703       77.606       combinational -0.143, registers +0.052
+top A       8.401        7.941        clock tree -0.618 (tree buffers -0.366,
+                                      delay steps -0.252), hold cells +0.192
+top B       7.312        7.705        clock tree +0.239 (delay steps +0.250),
+                                      registers +0.092
+block A     242.667      242.859      +0.192
+block B     241.728      242.595      +0.867
+==========  ===========  ===========  =========================================
+
+The aim, no level and no block above release 1.0, is missed. The lane
+lost 2,525 hold cells (-0.066 mW), but its registers now drive 12.5 mm
+more scan wire, which switches with every functional toggle (run record
+"Scan chains ordered on the clock tree"): +0.164 mW, four times over in
+the block. Revision B's top holds 18 more delay steps, which the top's
+trunk needs to meet the partitions' later insertion. The top's remaining
+hold cells sit on the feature bus and candidate inputs, which toggle more
+than the scan paths whose cells went: 0.339 mW in top A against 0.147 mW
+in release 1.0, with 2,549 fewer cells.
+
 Checks seen failing
 -------------------
 
@@ -265,8 +322,6 @@ in which the ring gate's enabled edges were changed from 65,707 to 65,000::
 Not covered
 -----------
 
-* Release 1.1: the same commands on its build folder once its whole runs
-  exist.
 * Glitch power is left out, as in sign-off, whose workload runs without
   cell delays.
 * The SRAM rows are models. The fakeram Liberty gives every macro the same

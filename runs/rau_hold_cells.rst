@@ -389,3 +389,70 @@ mean register. The cells are counted by the endpoint of least slack, not
 by chains. The implementation plan's count of chains that end at a scan
 input (2,384 a lane, 366 in the prefix partition, 3,387 in the top of
 revision A) differs from the scan groups above by that rule.
+
+Release 1.1: the fixes and the clean build at 51edb5b
+-----------------------------------------------------
+
+Each cause above was taken at its source, in the flow of ``51edb5b``
+(implementation plan, sections Scan chains and Repair margins):
+
+* Scan paths: the chains are ordered on the built clock tree (run record
+  "Scan chains ordered on the clock tree").
+* Margins on estimates: no level repairs hold at its clock tree stage; the
+  global routes are repaired to no margin, the routed wires to 17 ps at
+  the top and to 6 ps in the partitions, which now read their port
+  budgets again after each stage's parasitics.
+* Output ports: the flow's sessions raise each output's minimum delay by
+  the difference between the router's hold check at an output and
+  sign-off's (``flow/output_hold.tcl``).
+* The feature bus's first stage loses its 12 ps capture lag.
+* The prefix partition's SRAM clocks take their buffer three levels above
+  the leaf, which clocks them earlier against the SRAM inputs' 55 ps of
+  hold.
+
+Hold cells on the final layouts (``make cell-account``, whole sign-off
+runs of each build; the aim is half of release 1.0):
+
+==========  ===========  ===========  ======  ===========================
+level       a7d121c      51edb5b      aim     hold at sign-off, FF
+==========  ===========  ===========  ======  ===========================
+lane        2,901        376          1,450   +11.1 -> +9.1 ps
+prefix A    927          492          463     +4.8 -> +8.7 ps
+prefix B    1,223        764          611     +10.7 -> +11.8 ps
+top A       9,132        6,583        4,566   +11.6 -> +5.8 ps
+top B       7,351        4,432        3,675   +16.3 -> +16.2 ps
+==========  ===========  ===========  ======  ===========================
+
+The lane meets the aim. The others keep the cells that their inputs need
+(``make hold-account`` on the clean build at ``51edb5b``):
+
+* The prefix partition: its fill port (267 cells in A) and pass control
+  and offset inputs (219). These count from the mean arrival with no
+  credit for a shared clock path, and the fill port comes straight from
+  the top's pins, whose minimum delay of 0 the locked limits state.
+* The top: the feature bus input (1,796 cells in A, 1,892 in B), the
+  candidate input (1,181 and 555) and the scan chains (1,255 and 1,085),
+  which the clock trim moves after they are ordered.
+
+A common trunk does not return the OCV of a port path. Sign-off credits no
+reconvergence between an input delay's reference register and the
+capturing register even where they share the root. Revision B's worst
+path in release 1.0 shows it (``timing/func/SS/setup.rpt`` of the whole
+run at ``a7d121c``)::
+
+  0.0603 ^ clk_root13980/Y (BUFx24_ASAP7_75t_L)      reference register's clock
+  0.9450 ^ clk_root13980/Y (BUFx24_ASAP7_75t_L)      capturing register's clock
+  0.0000   1.3325   clock reconvergence pessimism
+
+So the 5% derate on both whole clock paths stays on every port path, however
+the tree is built. Only a shorter insertion delay or a budget that
+credits the launching side's clock to output would lower it.
+
+Margins spent, whole sign-off runs at ``a7d121c`` and ``51edb5b``: top A
+hold +11.6 -> +5.8 ps and setup +12.5 -> +7.2 ps; top B setup
++7.0 -> +2.1 ps (``fbw_data`` into the feature bus's first stage again).
+With the project's constraints as written, the router reads revision B's
+top at -0.44 ps of hold at the fast corner, at an output. It takes an
+output's hold from the reference register's late arrival, and the flow no
+longer pads outputs for that (hand-off constraints check, same build).
+Sign-off reads +16.2 ps.

@@ -181,3 +181,31 @@ The planned counts are arithmetic on the routed lengths, not layouts. No
 net was rebuilt with fewer repeaters and timed again. The lengths leave out
 nets driven by hold cells and port buffers, so a net with such cells on it
 is longer than shown.
+
+Trial: a lower price of area at the top
+---------------------------------------
+
+The top's repairs take ``set_opt_config -area_per_period 20`` (flow/rau.tcl:
+cell area counts for little in its wide regions). A trial at 3 ran the top
+of revision A from placement with the flow of ``51edb5b``, on the clean
+build's floorplan and partition views of ``a7d121c``, against the same flow
+at 20 from that build's placement (final stage of the flow):
+
+==============================  ==============  ==============
+figure                          price 20        price 3
+==============================  ==============  ==============
+setup repeaters                 5,768           5,982
+slew and length repeaters       1,371           1,135
+hold cells                      5,076           4,792
+cell area, um2                  3,737.4         3,573.8
+worst setup, slow, flow         +16.1 ps        +8.4 ps
+worst hold, fast, flow          +11.0 ps        +6.7 ps
+port registers from the mean,   -13.7 to        -28.9 to
+slow, trim stage                +30.9 ps        +31.2 ps
+==============================  ==============  ==============
+
+The lower price gives smaller cells, not fewer repeaters: the count of the
+setup repair's repeaters rose by 214, and 7.7 ps of setup went for 4.4% of
+the top's cell area. The release keeps the price of 20. Planned repeater
+chains on the feature bus, the candidate link and the broadcast, as
+counted above, were not built in release 1.1.
