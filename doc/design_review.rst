@@ -62,8 +62,10 @@ R2    ``hresetn`` during START clears the           serious   offset words not r
 R3    asynchronous reset assertion reaches ready    serious   every reset synchronized on both edges and             bench ``rst_core``; timing of
       and valid outputs between clock edges                   registered; partitions take it as a timed signal       the reset paths
 R4    port budgets leave out the insertion delay    serious   budgets count from the mean clock arrival (plan,       top sign-off slack and clocks;
-      of port registers and hold padding at                   section Budgets); port and input-capture registers     port skew of revision A is
-      inputs                                                  on taps of their own, inputs 25 ps late                still open
+      of port registers and hold padding at                   section Budgets); port and input-capture registers     port skew open against the
+      inputs                                                  on taps of their own, inputs 25 ps late                plan's 30 ps: 32.5 ps (A) in
+                                                                                                                     release 1.0, 39.2 (A) and
+                                                                                                                     34.6 ps (B) at 51edb5b
 R5    AHB write in the first cycle after            serious   wait state until the slave's internal reset ends       bench ``rst_fabric``
       ``hresetn`` is answered OKAY and lost
 R6    feature bus flit or credit lost when blocks   serious   4-cycle quiet time after ``fb_rst_n``, stated in the   bench ``fbus``

@@ -178,13 +178,14 @@ Sizing parameter
   19,000 in the prefix partition and 9,000 of the top's own). The design
   measures its placed total against that figure as built, with every
   function in place and no cell added for size. The final layouts of
-  revision A hold 203,983 placed cells (four lanes of 41,511, 8,977 in the
-  prefix partition, 28,962 in the top), 1.59 times the estimate, and those
-  of revision B 202,650. A lane is 1.66 times its estimate, the prefix
-  partition 0.47 times and the top 3.2 times.
+  revision A hold 191,195 placed cells (four lanes of 39,133, 8,532 in the
+  prefix partition, 26,131 in the top), 1.49 times the estimate, and those
+  of revision B 189,872. A lane is 1.57 times its estimate, the prefix
+  partition 0.45 times and the top 2.9 times. Release 1.0 (``a7d121c``)
+  held 203,983 and 202,650.
 
   Placed cells exclude fill, tap cells and macros. The table counts them by
-  kind on the final layouts of the clean build at ``a7d121c``, which the
+  kind on the final layouts of the clean build at ``51edb5b``, which the
   levels' whole sign-off runs read, from ``make cell-account``. That target
   lists each stage's database (placement, clock tree, global route,
   detailed route, final; the top's final stage follows its clock trim) and
@@ -195,53 +196,45 @@ Sizing parameter
   ==================================  =========  =========  =========  ==========  ==========
   cells                               lane       prefix A   prefix B   top A       top B
   ==================================  =========  =========  =========  ==========  ==========
-  synthesized logic                   26,356     4,567      4,585      5,759       5,810
+  synthesized logic                   26,535     4,555      4,577      5,739       5,845
   synthesized registers               8,949      2,252      2,252      4,374       4,374
-  clock gates                         28         13         13         427         289
-  logic restructured by repair        1,122      32         7          188         150
+  clock gates                         28         13         13         275         286
+  logic restructured by repair        934        43         18         182         81
   tie cells                           10         0          0          9           9
-  clock tree buffers and inverters    517        138        160        630         481
-  port buffers                        197        641        639        1,364       1,365
-  repeaters, slew and length repair   2          7          50         1,362       982
-  repeaters, setup repair             1,429      400        566        5,717       6,300
-  hold cells                          2,901      927        1,223      9,132       7,351
-  placed                              41,511     8,977      9,495      28,962      27,111
+  clock tree buffers and inverters    517        138        160        474         478
+  port buffers                        197        641        639        1,365       1,365
+  repeaters, slew and length repair   5          6          17         1,109       1,187
+  repeaters, setup repair             1,582      392        485        6,021       6,358
+  hold cells                          376        492        764        6,583       4,432
+  placed                              39,133     8,532      8,925      26,131      24,415
   synthesized netlist                 36,530     6,886      6,886      10,390      10,390
   tap cells                           1,961      2,688      2,536      10,385      9,895
-  fill cells                          186,809    31,495     23,183     2,336,078   2,127,561
+  fill cells                          193,005    32,257     24,851     2,346,214   2,126,085
   ==================================  =========  =========  =========  ==========  ==========
 
   The top's clock gates include the copies that its clock tree step makes
-  of a gate with many loads (353 in A, 215 in B). Restructured logic
-  replaces synthesized gates that the repair removes (181 at the top of
+  of a gate with many loads (201 in A, 212 in B). Restructured logic
+  replaces synthesized gates that the repair removes (201 at the top of
   revision A).
 
-  The top of revision A grows by 18,572 cells from its synthesized netlist.
-  Hold repair adds 9,132 of them: 2,434 at the clock tree stage, 5,086
-  after global routing, 1,156 on the routed wires and 456 in the clock
-  trim's repair. Setup repair adds 7,364 repeaters at placement, before the
-  clock tree, and 722 later, and removes 2,369 of them, which leaves 5,717.
-  Port buffers add 1,364, slew and length repair 1,362 (1,629 at
-  placement), the clock tree 630 buffers (55 of them from the clock trim)
-  and 353 gate copies, and tie cells
-  7, while 188 restructured gates stand in place of 181 synthesized ones.
-  Against the layouts of ``5073dad`` (31,577 cells) the top holds 2,615
-  fewer, nearly all of them hold cells (11,807 then). Revision B's top
-  holds 658 more cells than at ``3591e57`` (26,453), 635 of them hold
-  cells: the partitions' clocks now come 30 to 43 ps later, which shortens
-  the hold of the paths into them.
+  The top of revision A grows by 15,741 cells from its synthesized
+  netlist. Hold repair adds 6,583 of them: 12 at the clock tree stage,
+  3,483 on the global routes and 3,090 on the routed wires; the clock
+  trim's repair kept none. Setup repair adds 7,702 repeaters at placement
+  and 821 at the clock tree stage, and removes 2,506 of them, which leaves
+  6,021. Port buffers add 1,365, slew and length repair 1,109 (1,410 at
+  placement), the clock tree 474 buffers and 201 gate copies, and tie cells
+  7, while 182 restructured gates stand in place of 201 synthesized ones.
 
-  Two sources could be recovered without cutting function, as an estimate
-  from these counts. Many hold cells delay a register's output into the
-  next register's scan input: the chains that end at a scan input hold
-  2,384 of a lane's 2,901 hold cells, 366 in the prefix partition and 3,387
-  of the 9,132 in the top of revision A. The scan chains are stitched by placement before
-  the clock tree, so neighbours on a chain can hang on different clock
-  leaves. Chains ordered by leaf after the tree would leave fewer of these
-  paths to repair, which is untried. The slew margin of 20% at the top's
-  clock tree and global route stages costs few repeaters: those two repairs
-  added 27 in revision A and 32 in revision B, against 1,629 and 1,135 from
-  the placement's repair without a margin.
+  Against release 1.0 the top holds 2,549 fewer hold cells. The scan
+  chains, ordered on the clock tree since then, hold 1,252 of them (3,387
+  before), and the partitions 27 (lane) and 5 (prefix A) on their chains
+  (2,384 and 366 before). What remains at the top pads the feature bus and
+  candidate inputs, whose minimum delay counts from the mean arrival with
+  no credit for a shared clock path (run record "Hold cells by interface
+  and unit"). The slew margin of 20% at the top's clock tree and global
+  route stages costs few repeaters: those two repairs added 46 in revision
+  A, against 1,410 from the placement's repair without a margin.
 
 RTL freeze
   The RTL was frozen at commit ``5beade5``. A later change needs a reason
@@ -440,9 +433,13 @@ Clock trees
   * Registers that face a partition and no port meet the partitions'
     arrival. The top's other registers may come up to 10 ps earlier.
   * A group of registers that only captures from input ports, the first
-    feature bus stage, comes 12 ps later, which its inputs need. Groups of
-    clock gates keep their aim, since the registers behind them spread
-    over up to 70 ps within one tap.
+    feature bus stage, may be given a lag behind the mean. It has none
+    since release 1.1: an input's minimum delay counts from the mean
+    arrival, so each ps of lag asked for a ps of hold buffers at the fast
+    corner, and these cost about twice their delay in setup at the slow
+    corner (release 1.0 had 12 ps). Groups of clock gates keep their aim,
+    since the registers behind them spread over up to 70 ps within one
+    tap.
   * The prefix partition, whose fill pins stand right under the top's pins
     with only the port buffers' strip of rows between them, is clocked
     20 ps early, out of the setup time that its short wires leave.
@@ -467,7 +464,7 @@ Clock trees
   registers, and once the taps hold still each clock gate below them, loses
   delay steps or gains a small buffer in front of its clock input until
   every port register lies within 26 ps of the mean at both corners (a
-  group that only captures keeps its 12 ps lag), and each tap of registers
+  group that only captures keeps its lag), and each tap of registers
   that face a partition is brought within 10 ps of that partition's
   registers. What changed is routed and extracted again.
 
@@ -539,7 +536,12 @@ Scan chains
   has four chains of its own: 0 to 2 on ``clk`` (1,389 registers each) and 3
   on ``hclk`` (199 registers). Each partition has four chains on ``clk``
   (2,238 registers in a lane, 525 in the prefix partition). The chains are
-  stitched by location after the first global placement. The only flip-flops
+  stitched by location after the first global placement, and ordered again
+  once each level's clock tree is built (``flow/scan_order.tcl``, run
+  record "Scan chains ordered on the clock tree"): each chain keeps its
+  ports, ends and members, so its length and clock stay, and takes its
+  members leaf by leaf of the tree, so that neighbours share their clock
+  path and their shift paths need no hold buffer. The only flip-flops
   without scan are those of the four reset synchronizers.
 
 Budgets
@@ -608,11 +610,29 @@ Repair margins
   ===============  ==============  ==============  ==============
 
   The top therefore repairs setup to 15 ps and hold on the routed wires to
-  17 ps. The partitions keep their 10 ps of setup and 15 ps of hold, which
-  cover their figures. Most of the difference comes from the extraction (the
-  router's own against sign-off's, 10 ps of mean clock arrival at the top)
-  and from the register that the port budgets count from, which a session
-  with both corners picks differently.
+  17 ps. Most of the difference comes from the extraction (the router's own
+  against sign-off's, 10 ps of mean clock arrival at the top) and from the
+  register that the port budgets count from, which a session with both
+  corners picks differently.
+
+  Since release 1.1 hold is repaired where the parasitics are known. No
+  level repairs hold at its clock tree stage, where the buffers that the
+  placement's estimates asked for stayed once the wires showed them
+  unneeded. The global routes are repaired to no hold margin; the routed
+  wires to 17 ps at the top and to 6 ps in the partitions, which now read
+  their port budgets again after each stage's parasitics, as the top does:
+  with that, no partition endpoint near failing read more than 5.9 ps
+  better in the flow than at sign-off. The partitions keep 10 ps of setup.
+
+  Output ports are timed in the flow as sign-off times them. The router
+  takes an output's hold against the late arrival of the register that the
+  budget counts from, less the clock path that it shares with the
+  launching register; sign-off takes that register's early arrival. The
+  flow's sessions raise each output's minimum delay by the difference at
+  the fast corner (``flow/output_hold.tcl``; up to 42 ps at the top and
+  15 ps at the partitions), which sign-off never reads: in release 1.0 the
+  result outputs carried 1,047 hold buffers for a check that sign-off
+  passed with about 40 ps to spare.
 
 Crossings and resets
   Paths between ``clk`` and ``hclk`` and from the three asynchronous resets
