@@ -106,6 +106,15 @@ record "Flow timing against sign-off" gives these differences by level and
 interface. A timer reads the reference register of a hand-off file as it
 reads that of the project's constraints.
 
+Since the flow of commit 51edb5b the layouts pad output ports for hold as
+sign-off times them, from the reference register's early arrival, and no
+further. A timer that takes that register's late arrival for an output's
+hold, as the router does, reads less: on the clean build at 51edb5b the
+router's session with revision B's top hand-off file read -0.44 ps of hold
+at the fast corner at an output, where sign-off read +16.2 ps for the
+level. The neighbour that captures a top output should time it against the
+early arrival, as sign-off does.
+
 Pins
 ----
 
