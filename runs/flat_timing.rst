@@ -91,10 +91,10 @@ and the gates below them, each gate to its partitions
 as above, each gate first to its tap's latest gate           +35.7       -28.0
 as above, every register of the top counted for every        -34.3       -36.5
 partition
-lanes to their port registers, the prefix partition to      +25.0       -30.8
+lanes to their port registers, the prefix partition to     +25.0       -30.8
 every register it meets
-as above, eight rounds for the partitions in place of five   not run     +34.0
-as above, half steps for the interface taps too (committed)  -25.2       -29.9
+as above, eight rounds for the partitions, not five         not run     +34.0
+as above, half steps for interface taps too (committed)     -25.2       -29.9
 ==========================================================  ==========  ==========
 
 What each change answered:
@@ -204,3 +204,39 @@ partition's own tree, would be the next step; it is untried.
 The earlier record of these sessions, on the open timer and older layouts,
 read hold misses of 0.0 ps (A) and 18.4 ps (B); both came from the nets
 annotated in part.
+
+Clean build at 51edb5b
+----------------------
+
+The flow of release 1.1 (``make flat-timing`` in the clean build at
+``51edb5b``) misses the pair skew in both revisions: 20 of 22 items pass,
+and every setup and hold item passes::
+
+  FAIL  skew/a/slow   1561 pairs, skew -55.5 to 29.7, worst beside the offset -35.5
+         -35.5 (skew -55.5) u_tile.offsets[131]$_DFF_P_/CLK -> u_prefix/u_mask.table_entry[13][1]$_SDFF_PP0_/D
+  FAIL  skew/b/slow   1561 pairs, skew -40.6 to 21.4, worst beside the offset -31.9
+         -31.9 (skew -11.9) u_prefix/u_key_broadcast.west_beat[0]$_SDFF_PP0_/CLK -> u_west_stage.key_beat[0]$_DFF_P_/D
+
+In revision A the top's registers that exchange data with the prefix
+partition span 59.9 ps at the slow corner after the trim (trim log of the
+build), and the trim puts the partition at their middle, so the outermost
+pair stands 30 ps off before the partition's 20 ps lead. The span comes
+from the capture lag, which that flow sets to 0: the input capture
+registers then take the early tier's aim. One trial put the lag back to
+12 ps on the same partitions (the top of revision A from its clock tree
+stage, flow otherwise of ``51edb5b``). The span fell to 27.7 ps, but the
+pair skew still missed by 1.0 ps, on another pair, and the flow's setup
+fell to +0.2 ps:
+
+===========================  ======================  ======================
+top of revision A            capture lag 0           capture lag 12
+===========================  ======================  ======================
+registers facing u_prefix    59.9 ps                 27.7 ps
+pair skew beside offset      -35.5 ps                +31.0 ps
+worst pair                   ``u_tile.offsets``      ``u_core_reset``
+                             into the mask table     into lane 0
+setup, flow, slow            +12.4 ps                +0.2 ps
+hold cells                   6,583                   7,732
+===========================  ======================  ======================
+
+Both are open (``signoff/pending``).
