@@ -91,7 +91,7 @@ and the gates below them, each gate to its partitions
 as above, each gate first to its tap's latest gate           +35.7       -28.0
 as above, every register of the top counted for every        -34.3       -36.5
 partition
-lanes to their port registers, the prefix partition to     +25.0       -30.8
+lanes to their port registers, the prefix partition to      +25.0       -30.8
 every register it meets
 as above, eight rounds for the partitions, not five         not run     +34.0
 as above, half steps for interface taps too (committed)     -25.2       -29.9
