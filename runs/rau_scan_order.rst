@@ -104,8 +104,10 @@ lane's registers drew 9.53 mW in its whole run at ``51edb5b`` against
 9.37 mW in release 1.0, and the lane 39.32 mW against 39.18 mW (+0.14 mW,
 +0.4%), though it lost 2,525 hold cells. Stepping to the nearest leaf in
 the partitions too (reach 30 um) keeps the lane's chains at 17.0 mm, with
-164 hold cells on them, on the same placement (flow experiment, not signed
-off). Setup did not suffer: the lane's worst setup at sign-off rose from
+164 hold cells on them and 649 in all, on the same placement; sign-off's
+gate-level simulation and power groups alone (``--only gatesim,power``) on
+that layout read 39.165 mW, under release 1.0's 39.178 mW. That layout
+was not signed off whole and is not the flow of ``51edb5b``. Setup did not suffer: the lane's worst setup at sign-off rose from
 +29.2 to +33.5 ps.
 
 In the clean build at ``51edb5b`` shift timing passed in every whole run,
