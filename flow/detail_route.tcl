@@ -16,6 +16,7 @@ puts "route: $violations violations"
 # routed again
 set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+set output_hold_cap $routed_hold_margin
 read_budgets
 repair_on_routes $rules $setup_margin $routed_hold_margin $results/route_drc.rpt
 set violations [detailed_route_num_drvs]
@@ -32,6 +33,7 @@ write_def $results/route.def
 # timing on the extracted wires
 set spef $results/route.spef
 source flow/extract.tcl
+unset output_hold_cap
 read_budgets
 foreach corner {slow fast} {
   puts "slack $corner: setup [worst_slack -max -corner $corner], hold [worst_slack -min -corner $corner]"

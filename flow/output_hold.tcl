@@ -10,6 +10,12 @@
 # is sign-off's; at the slow corner the flow stays the more pessimistic,
 # since the register's spread is wider there. Sign-off reads the
 # constraints as they are written.
+#
+# where the routes are repaired, the raise stops at that repair's hold
+# margin (output_hold_cap), so that the router too reads no output hold
+# below zero with the constraints as written: raised by the whole
+# difference, revision B's top read -0.44 ps in the router at the fast
+# corner where sign-off read +16.2 ps (runs/flow_correlation.rst)
 proc oh_window {pin} {
   # the fast corner, or the one corner of a session that has no other
   if {[catch {with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}}]} {
@@ -111,6 +117,9 @@ proc match_output_hold {} {
         }
       }
       set difference [expr {$reference_late - $reference_early - $credit}]
+      if {[info exists ::output_hold_cap]} {
+        set difference [expr {min($difference, $::output_hold_cap)}]
+      }
       if {$difference <= 0.0} continue
       set_output_delay -clock $clock -reference_pin $reference -min [format %.1f $difference] \
         [get_ports [$bterm getName]]

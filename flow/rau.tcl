@@ -1,13 +1,13 @@
 set grid top
 set route_top M7
 
-# outline, about 3:1: the south channel, the lanes' row of 106.65 um, 12 um
+# outline, about 3:1: the south channel, the lanes' row of 104.22 um, 12 um
 # of channel, the prefix partition's 96.12 um and the fill strip, in whole
-# rows; revision B gives the north 9.45 um (4.1%) to the neighbour
+# rows; revision B gives the north 9.18 um (4.04%) to the neighbour
 set die_width 699.03
-set die_height 229.77
+set die_height 227.34
 if {$revision eq "b"} {
-  set die_height 220.32
+  set die_height 218.16
 }
 set core_margin 1.08
 

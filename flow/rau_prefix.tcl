@@ -1,18 +1,18 @@
 set grid partition
 set route_top M6
 
-# outline: the height is the top's north band, less 9.45 um in revision B,
-# and the width gives the share beside the eight SRAMs (11,236 um2) from
-# the routed cell area, on whole sites:
-#   A at 50%: 1,495 / 0.50 + 11,236 = 14,226 um2, 149.68 um of 95.04 um
-#   B at 53%: 1,530 / 0.53 + 11,236 = 14,122 um2, 165.00 um of 85.59 um
+# outline: the height is the top's north band, less the north strip of
+# 9.18 um in revision B, and the width gives the share beside the eight
+# SRAMs (11,236 um2) from the routed cell area, on whole sites:
+#   A at 50.5%: 1,440 / 0.505 + 11,236 = 14,088 um2, 148.23 um of 95.04 um
+#   B at 54%:   1,502 / 0.54 + 11,236 = 14,017 um2, 163.26 um of 85.86 um
 # the repairs' area moves by up to 4% between widths a few sites apart
-# (1,494 to 1,552 um2 in A), so A's figure is that of the chosen width
+# (1,494 to 1,552 um2 in A), so A is sized with half a point to spare
 if {$revision eq "b"} {
-  set die_width 166.104
-  set die_height 86.67
+  set die_width 164.376
+  set die_height 86.94
 } else {
-  set die_width 150.714
+  set die_width 149.31
   set die_height 96.12
 }
 set core_margin 0.54

@@ -4,6 +4,7 @@ source flow/load_top.tcl
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 detailed_route -output_drc $results/route_drc.rpt
 extract_parasitics -for_timing -ext_model_file $rules
+set output_hold_cap $routed_hold_margin
 read_budgets
 
 # the routed clock trunk differs from its estimate by up to 30 ps, so
@@ -14,5 +15,6 @@ check_antennas
 write_db $results/route.odb
 
 extract_parasitics -for_timing -ext_model_file $rules
+unset output_hold_cap
 read_budgets
 report_stage detail_route 0 [violations $results/route_drc.rpt]

@@ -14,12 +14,13 @@ set hold_margin 0
 set routed_hold_margin 6
 set sram_clock_levels 2
 # a scan chain steps to a leaf whose clock comes later only where no other
-# leaf lies within this many um more, and then to the latest leaf
-# (flow/scan_order.tcl): a partition's wires are short, and a lane kept
-# 157 to 176 hold buffers on its chains when it stepped to the nearest
-# leaf instead, against 27 to 96 this way
-set scan_order_reach 100.0
-set scan_order_climb latest
+# leaf lies within this many um more, and then to the nearest such leaf
+# (flow/scan_order.tcl): stepping to the latest leaf within 100 um cut the
+# lane's scan hold cells from 164 to 27 but made its chains 30.9 mm long
+# against 17.0 mm, and that wire, switching with every functional toggle of
+# the registers, cost more power than the hold cells
+set scan_order_reach 30.0
+set scan_order_climb nearest
 set route_adjustment 0.2
 set route_setup_share 0.02
 source flow/$design.tcl

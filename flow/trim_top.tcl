@@ -664,8 +664,11 @@ report_partitions "after the trim" [measure_partitions]
 # the moved clocks shift setup and hold on the groups' paths, so timing is
 # repaired once more on the routes, with scan_en free for the slew of its
 # tree
+set output_hold_cap $routed_hold_margin
+read_budgets
 unset_case_analysis [get_ports scan_en]
 repair_on_routes $rules $setup_margin $routed_hold_margin $results/trim_drc.rpt
+unset output_hold_cap
 read_budgets
 check_antennas
 write_db $results/trim.odb
