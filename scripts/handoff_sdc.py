@@ -212,6 +212,11 @@ def check_figures(reference_path, path):
         largest = max(largest, abs(seen - expected))
         if abs(seen - expected) > TOLERANCE_PS:
             problems.append(f"{path}: {' '.join(key)} {seen:.4f} ps, against {expected:.4f} ps")
+    # a neighbour's timer reads the hand-off file as this one does
+    for side in ("setup", "hold"):
+        seen = value(found.get(("worst", side), ""))
+        if seen is not None and seen < 0.0:
+            problems.append(f"{path}: worst {side} slack {seen:.4f} ps is negative")
     return problems, len(reference), largest
 
 

@@ -107,4 +107,13 @@ status=$?
 [ $status = 1 ] && grep -q 'worst hold 20.5146 ps, against 20.7146 ps' $work/out.txt
 check $? "worst hold 0.2 ps apart: exit $status"
 
+# a layout whose hold the router reads below zero, with the same figures
+# on both sides
+awk -F'\t' 'BEGIN {OFS = FS} $1 == "worst" && $2 == "hold" {$3 = "-0.4400"} 1' \
+  $cases/figures_project.tsv > $work/negative.tsv
+python3 scripts/handoff_sdc.py figures --reference $work/negative.tsv $work/negative.tsv > $work/out.txt 2>&1
+status=$?
+[ $status = 1 ] && grep -q 'worst hold slack -0.4400 ps is negative' $work/out.txt
+check $? "worst hold below zero: exit $status"
+
 exit $failed
