@@ -175,6 +175,7 @@ signoff: signoff-levels
 	$(MAKE) --no-print-directory lane-identity || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-ir || status=1; \
+	$(MAKE) --no-print-directory clock-groups || status=1; \
 	exit $$status
 
 FORCE:
@@ -188,3 +189,4 @@ include scripts/account.mk
 include scripts/integration.mk
 include scripts/power.mk
 include scripts/hold_account.mk
+include scripts/clock_groups.mk

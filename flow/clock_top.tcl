@@ -147,6 +147,13 @@ foreach inst [$block getInsts] {
   }}} $loads]
   set size [expr {int(ceil(double([llength $loads]) / $bands))}]
   $inst swapMaster $gate_cell
+
+  # the gate itself keeps the first band and moves to it: left where
+  # synthesis placed it, the tile's offset gate drove 68 um of leaf wire and
+  # came 60 ps after its copies, which the trim then had to follow
+  set first [lrange $loads 0 [expr {$size - 1}]]
+  $inst setLocation [expr {int([mean [lmap iterm $first {lindex [[$iterm getInst] getLocation] 0}]])}] \
+    [expr {int([mean [lmap iterm $first {lindex [[$iterm getInst] getLocation] 1}]])}]
   for {set band 1} {$band < $bands} {incr band} {
     set copy [odb::dbInst_create $block $gate_cell "[$inst getName]_copy$band"]
     set net [odb::dbNet_create $block "[[$output getNet] getName]_copy$band"]

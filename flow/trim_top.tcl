@@ -11,12 +11,16 @@ source flow/clock_trim_top.tcl
 # input until every port register lies within the target of the mean (a
 # tap's mean within the tolerance), and taps of registers that face a
 # partition are brought to the partition's registers; what changed is
-# routed again, and the arrivals measured anew, for up to three rounds;
+# routed again, and the arrivals measured anew, for up to four rounds;
 # then the partitions and what follows them likewise, for up to eight
 # rounds
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set tolerance 12.0
 set target 26.0
+# the clock gates' registers read up to 7 ps earlier at sign-off than on
+# the router's extraction (the candidate buffer's gates, revision A), so a
+# gate is held closer to the mean than a tap
+set gate_target 20.0
 set interface_tolerance 10.0
 set fine_cell BUFx2_ASAP7_75t_R
 set fine_guess {slow 30.0 fast 16.0}
@@ -113,6 +117,21 @@ dict for {tap pins} $tap_pins {
   }
 }
 puts [format "trim: %d clock gates with port registers" [dict size $gate_pins]]
+
+# sign-off and the plan hold the port registers to the mean arrival of
+# every register of the top, not of the port registers alone; the others,
+# at partitions and behind the tile's gates, came about 12 ps later, so
+# the candidate and result groups centred on the port registers' own mean
+# read up to 39 ps early at sign-off
+set register_pins {}
+foreach tap [get_cells clk_tap_*] {
+  foreach pin [trim_sinks [trim_output_net $tap]] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend register_pins $pin
+  }
+}
+puts [format "trim: %d registers of the top set the mean" [llength $register_pins]]
 puts [format "trim: %d port registers behind %d taps" \
   [tcl::mathop::+ 0 {*}[lmap {tap pins} $tap_pins {llength $pins}]] [dict size $tap_pins]]
 
@@ -257,8 +276,13 @@ proc add_fine_cell {tap {class fine}} {
   set name clk_${class}_[incr ::fine_count]
   insert_buffer -buffer_cell [set ::${class}_cell] -load_pins $pin -location $location -buffer_name $name -net_name $name
   [$block findInst $tap] setDoNotTouch 1
-  set_dont_touch [get_cells $name]
-  return [list $net $name]
+
+  # the router adds a number to the names it is given, so the new buffer is
+  # found as the driver of the tap's clock input
+  set driver [get_pins -of_objects [get_nets -of_objects [clock_input $tap]] -filter "direction == output"]
+  set made [get_cells -of_objects $driver]
+  set_dont_touch $made
+  return [list $net [get_full_name [get_nets -of_objects $driver]]]
 }
 
 proc measure {} {
@@ -274,7 +298,12 @@ proc measure {} {
         }
       }
       dict set found $tap $scene [list [mean_of $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-      lappend all {*}$times
+    }
+    foreach pin $::register_pins {
+      set time [late_arrival $pin $scene]
+      if {$time ne ""} {
+        lappend all $time
+      }
     }
     dict set found mean $scene [mean_of $all]
     dict for {gate pins} $::gate_pins {
@@ -528,7 +557,8 @@ proc trim_round {round phase} {
         set aim [expr {[dict get $found mean $scene] + [dict get $::tap_lag $gate]}]
         dict set offset $scene [lmap value [dict get $found $gate $scene] {expr {$value - $aim}}]
       }
-      lappend gate_plans [list $gate "clock gate with [llength $pins] port registers" $offset 1 $::target]
+      lappend gate_plans [list $gate "clock gate with [llength $pins] port registers" $offset 1 $::gate_target \
+        {slow fast} 1]
     }
   } else {
     set partitions [measure_partitions]
@@ -648,10 +678,12 @@ if {[llength [bound_clock_nets]]} {
 # the interface taps and gates that follow the partitions; in one loop the
 # partitions chased the port taps, which kept adding small buffers, and
 # revision B's arrival rose 27 ps in five rounds
-for {set round 1} {$round <= 3} {incr round} {
+# the gates move in the last round that the taps leave them, so one round
+# more measures what they did
+for {set round 1} {$round <= 4} {incr round} {
   if {![trim_round $round ports]} break
 }
-for {set round 4} {$round <= 11} {incr round} {
+for {set round 5} {$round <= 12} {incr round} {
   if {![trim_round $round partitions]} break
 }
 global_route -end_incremental
