@@ -23,6 +23,7 @@
     "rtl/lane/rau_recip_unit.sv",
     "rtl/lane/rau_score_round.sv",
     "rtl/lane/rau_score_unit.sv",
+    "rtl/lane/rau_sum_unit.sv",
     "rtl/prefix/rau_prefix.sv",
     "rtl/prefix/rau_prefix_bank.sv",
     "rtl/prefix/rau_prefix_broadcast.sv",

@@ -19,7 +19,8 @@
     "rtl/lane/rau_lane_value.sv",
     "rtl/lane/rau_recip_unit.sv",
     "rtl/lane/rau_score_round.sv",
-    "rtl/lane/rau_score_unit.sv"
+    "rtl/lane/rau_score_unit.sv",
+    "rtl/lane/rau_sum_unit.sv"
   ],
   "inc": [],
   "clocks": [

@@ -47,6 +47,7 @@
       "rtl/lane/rau_recip_unit.sv",
       "rtl/lane/rau_score_round.sv",
       "rtl/lane/rau_score_unit.sv",
+      "rtl/lane/rau_sum_unit.sv",
       "rtl/top/rau.sv",
       "rtl/top/rau_ahb_slave.sv",
       "rtl/top/rau_broadcast_stage.sv",

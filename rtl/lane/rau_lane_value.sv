@@ -227,21 +227,29 @@ module rau_lane_value
     );
   end
 
-  // sum l, updated at the first beat of each row; the stages of the other beats carry nothing of use
+  // sum l, updated at the first beat of each row. Its stages are clocked only for that beat and
+  // hold stale values for the others, which nothing reads: the first beat of a row takes back the
+  // first beat of the active row before it, one turn of the ring earlier, and capture group 0 reads
+  // the first beat of the self slot.
   logic [31:0] sum_x;
   logic [31:0] sum_y;
   logic [31:0] sum_l;
+  logic        sum_first;
 
   assign sum_x = ({32{take_ring_x}} & sum_l) | ({32{take_ring_y}} & ONE);
   assign sum_y = ({32{take_ring_y}} & sum_l) | ({32{take_one_y}} & ONE);
+  assign sum_first = operand_advance && (operand_beat == '0);
 
-  rau_fma_unit u_sum (
-    .clk    (ring_clk),
-    .enable (1'b1),
-    .x      (sum_x),
-    .w      (weight),
-    .y      (sum_y),
-    .result (sum_l)
+  rau_sum_unit u_sum (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .advance (ring_enable),
+    .first   (sum_first),
+    .x       (sum_x),
+    .w       (weight),
+    .y       (sum_y),
+    .result  (sum_l)
   );
 
   // NaN of the pass: keys through the row fifo, values here, active rows only
@@ -267,6 +275,18 @@ module rau_lane_value
 
   assign reset_seen = reset_length[4];
 
+  // first beats in the ring, one bit for each ring edge, to check that the sum unit's gated stages
+  // are read only where the first beat of a row has reached them
+  logic [FMA_LATENCY-1:0] sum_ring_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_ring_first <= '0;
+    end else if (ring_enable) begin
+      sum_ring_first <= {sum_ring_first[FMA_LATENCY-2:0], sum_first};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset && !reset_seen) begin
       reset_length <= reset_length + 1'b1;
@@ -282,6 +302,12 @@ module rau_lane_value
       end
       if (capture_start && capturing) begin
         $error("self slot during a capture");
+      end
+      if (sum_first && (take_ring_x || take_ring_y) && !sum_ring_first[FMA_LATENCY-1]) begin
+        $error("sum fed back from a row that left no first beat");
+      end
+      if (capturing && (capture_group == '0) && !sum_ring_first[FMA_LATENCY-1]) begin
+        $error("sum captured from a stage that the first beat did not reach");
       end
     end
   end
