@@ -23,6 +23,28 @@ timing view or on the SRAMs' typical-only views are marked as estimates.
 ``sources checked`` counts the files of the repository that a run read and
 that were found equal to the named commit.
 
+Outlines
+--------
+
+Release 1.1 sized every outline again from the routed cell area, and each
+is smaller than in release 1.0. Pins keep their edge and their order on
+every edge, but their coordinates changed with the outlines: a neighbour
+that placed itself against release 1.0's pins must take the new ones from
+the hand-off LEF or from the pin table below.
+
+==========  ==========  ========================  ==========  ========================  ==========
+level       revision    release 1.0, um           um2         release 1.1, um           um2
+==========  ==========  ========================  ==========  ========================  ==========
+rau         A           699.03 x 229.77           160,616     699.03 x 227.34           158,918
+rau         B           699.03 x 220.32           154,010     699.03 x 218.16           152,500
+rau_prefix  A           150.714 x 96.12           14,487      149.31 x 96.12            14,352
+rau_prefix  B           166.104 x 86.67           14,396      164.376 x 86.94           14,291
+rau_lane    A and B     161.784 x 106.65          17,254      161.784 x 104.22          16,861
+==========  ==========  ========================  ==========  ========================  ==========
+
+Revision B's north strip is 9.18 um high (4.04% of revision A's height;
+9.45 um in release 1.0).
+
 Hand-off views
 --------------
 

@@ -348,8 +348,38 @@ Result link (lane to top)
 Floorplan and power grid
 ------------------------
 
-The top is 699.03 um wide and 229.77 um high in revision A (220.32 um in
-revision B), with rows 1.08 um inside the die. The four lanes stand in a row
+Each partition is sized from its routed cell area. The lane keeps the
+width that the top's 3:1 outline gives it (core 160.704 um) and takes the
+height in whole rows at which its cells fill 54.5% of the core beside its
+three SRAMs. The prefix partition keeps the top's north band as its height
+(core 95.04 um, less the north strip in revision B) and takes the width in
+whole sites at 50.5% in revision A, half a point above the specification's
+50%, since the repairs' area moves by up to 4% between widths a few sites
+apart. Revision B's prefix partition is wider and stays under 56%. The top
+follows from the partitions, the channels and the fill strip, and revision
+B's north strip is the smallest number of rows that reaches 4% of revision
+A's height.
+
+==============  ======================  ======================
+level           release 1.0, um         release 1.1, um
+==============  ======================  ======================
+lane            161.784 x 106.65        161.784 x 104.22
+prefix, A       150.714 x 96.12         149.31 x 96.12
+prefix, B       166.104 x 86.67         164.376 x 86.94
+top, A          699.03 x 229.77         699.03 x 227.34
+top, B          699.03 x 220.32         699.03 x 218.16
+==============  ======================  ======================
+
+Release 1.0 sized the outlines at RTL freeze. Release 1.1 recovered cells
+(hold cells and repeaters), and cells recovered at an unchanged outline
+give the chip no area back and leave the lane and the prefix partition
+below their utilization, so the outlines were sized again from the
+recovered netlist by the rule above. Pins keep their edge and their order
+on every edge, and their coordinates follow the new outlines through the
+same pin scripts.
+
+The top is 699.03 um wide and 227.34 um high in revision A (218.16 um in
+revision B, a north strip of 9.18 um), with rows 1.08 um inside the die. The four lanes stand in a row
 above a 10.8 um south channel, with four gaps of 9.95 um between and beside
 them, and lanes 2 and 3 are mirrored so that their broadcast pins face the
 middle. The prefix partition is centred on the north edge, 11.84 um above the
@@ -541,8 +571,11 @@ Scan chains
   record "Scan chains ordered on the clock tree"): each chain keeps its
   ports, ends and members, so its length and clock stay, and takes its
   members leaf by leaf of the tree, so that neighbours share their clock
-  path and their shift paths need no hold buffer. The only flip-flops
-  without scan are those of the four reset synchronizers.
+  path and their shift paths need no hold buffer. A chain steps on to the
+  nearest leaf within 30 um, since a longer step to a later leaf loads a
+  register's output with wire that switches with every functional toggle.
+  The only flip-flops without scan are those of the four reset
+  synchronizers.
 
 Budgets
 -------
@@ -632,7 +665,14 @@ Repair margins
   the fast corner (``flow/output_hold.tcl``; up to 42 ps at the top and
   15 ps at the partitions), which sign-off never reads: in release 1.0 the
   result outputs carried 1,047 hold buffers for a check that sign-off
-  passed with about 40 ps to spare.
+  passed with about 40 ps to spare. Where the routes are repaired, the
+  raise stops at that repair's hold margin (6 ps in the partitions, 17 ps
+  at the top), so that the router, reading the constraints as written,
+  finds no output below zero either, as a neighbour's timer will.
+
+  The partitions give their spare setup slack to power at global route:
+  cells off the critical paths are sized down and take a slower Vt until
+  paths reach twice the setup margin (20 ps).
 
 Crossings and resets
   Paths between ``clk`` and ``hclk`` and from the three asynchronous resets
