@@ -7,6 +7,19 @@ estimate_parasitics -placement
 # for; those of the fill port stand in the rows between the north edge and
 # the prefix partition, right under their pins
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves out the asynchronous resets, which got a buffer only
+# where a later repair happened to add one: revision B's rst_n reached the
+# reset synchronizer and a gate directly, and sign-off's port_buffers failed
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+foreach name {rst_n hresetn fb_rst_n} {
+  set pin [[[ord::get_db_block] findBTerm $name] getBBox]
+  set location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $micron}] \
+    [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $micron}]]
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_R -net $name -location $location \
+    -buffer_name input_$name -net_name input_$name
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets input_$name*] -filter "direction == output"]]
+}
 set block [ord::get_db_block]
 set strip [$block findRegion fill_strip]
 set fill_buffers 0
