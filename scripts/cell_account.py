@@ -21,7 +21,7 @@ KINDS = (
     ("synthesized logic", "synthesized", re.compile(r"")),
     ("restructured logic", "name", re.compile(r"^remap\d+$")),
     ("clock tree", "name", re.compile(r"^(clkbuf|clkload|clk_|sram_clock)")),
-    ("port buffer", "name", re.compile(r"^(input|output)\d+$")),
+    ("port buffer", "name", re.compile(r"^(input|output)(_\w+)?\d+$")),
     ("design repair repeater", "name", re.compile(r"^(load_slew|max_length|max_cap|fanout|wire)\d+$")),
     ("setup repair repeater", "name", re.compile(r"^(rebuffer|split|clone|gate_clone)\d+$")),
     ("hold cell", "name", re.compile(r"^hold\d+$")),
