@@ -128,14 +128,16 @@ record "Flow timing against sign-off" gives these differences by level and
 interface. A timer reads the reference register of a hand-off file as it
 reads that of the project's constraints.
 
-Since the flow of commit 51edb5b the layouts pad output ports for hold as
-sign-off times them, from the reference register's early arrival, and no
-further. A timer that takes that register's late arrival for an output's
-hold, as the router does, reads less: on the clean build at 51edb5b the
-router's session with revision B's top hand-off file read -0.44 ps of hold
-at the fast corner at an output, where sign-off read +16.2 ps for the
-level. The neighbour that captures a top output should time it against the
-early arrival, as sign-off does.
+The layouts pad output ports for hold as sign-off times them, from the
+reference register's early arrival, and where the routes are repaired the
+raise of the minimum delay stops at the repair's hold margin, so that a
+timer that takes the reference register's late arrival for an output's
+hold, as the router does, also reads no output below zero with the
+hand-off files. On the clean build at 1f4fe43 the router's worst hold
+with them at the fast corner was +5.69 ps at the top of revision A and
++16.98 ps in revision B (run record "Flow timing against sign-off"); at
+51edb5b, with the whole difference raised, it read -0.44 ps in revision
+B.
 
 Pins
 ----
@@ -284,14 +286,14 @@ only flip-flops without scan are those of the four reset synchronizers.
 0 to 2          ``rau``       clk     1,389
 3               ``rau``       hclk    199
 4 to 7          ``u_prefix``  clk     525
-8 to 11         ``u_lane0``   clk     2,238
-12 to 15        ``u_lane1``   clk     2,238
-16 to 19        ``u_lane2``   clk     2,238
-20 to 23        ``u_lane3``   clk     2,238
+8 to 11         ``u_lane0``   clk     2,239
+12 to 15        ``u_lane1``   clk     2,239
+16 to 19        ``u_lane2``   clk     2,239
+20 to 23        ``u_lane3``   clk     2,239
 ==============  ============  ======  ========================
 
 ``scan_out[i]`` ends the chain that ``scan_in[i]`` starts. A full load takes
-2,238 shift cycles.
+2,239 shift cycles.
 
 Resets
 ------

@@ -440,7 +440,8 @@ Clock trees
   and by whether they sit behind a clock gate, and each group has a tap with
   a leaf tree below it. A clock gate with 64 registers or more is copied,
   one copy for each band of about 32 registers, so that each copy checks its
-  enable against a clock nearly as late as its registers'.
+  enable against a clock nearly as late as its registers', and the gate
+  itself moves to the middle of the first band, which it keeps.
 
   The partitions' own insertion delay is the mean clock arrival at their
   registers, measured from the ``clk`` pin on each routed partition at a
@@ -490,13 +491,14 @@ Clock trees
   The estimates leave port registers up to 105 ps from their mean once
   routed, so a trim stage on the routed and extracted layout follows
   detailed routing. Clock nets are bounded in length, and any that detoured
-  are routed again first. Then, in up to three rounds, each tap of port
+  are routed again first. Then, in up to four rounds, each tap of port
   registers, and once the taps hold still each clock gate below them, loses
   delay steps or gains a small buffer in front of its clock input until
-  every port register lies within 26 ps of the mean at both corners (a
-  group that only captures keeps its lag), and each tap of registers
-  that face a partition is brought within 10 ps of that partition's
-  registers. What changed is routed and extracted again.
+  every port register lies within 26 ps (20 ps behind a clock gate, which
+  may also take half steps) of the mean arrival of all the top's
+  registers at both corners, as sign-off measures port skew, and each tap
+  of registers that face a partition is brought within 10 ps of that
+  partition's registers. What changed is routed and extracted again.
 
   The partitions come next, with the registers that follow them, in up to
   eight more rounds. Flat timing of the clean build at ``3591e57`` had the
@@ -565,7 +567,7 @@ Scan chains
   Each clock has chains of its own, so no chain needs a lockup latch. The top
   has four chains of its own: 0 to 2 on ``clk`` (1,389 registers each) and 3
   on ``hclk`` (199 registers). Each partition has four chains on ``clk``
-  (2,238 registers in a lane, 525 in the prefix partition). The chains are
+  (2,239 registers in a lane, 525 in the prefix partition). The chains are
   stitched by location after the first global placement, and ordered again
   once each level's clock tree is built (``flow/scan_order.tcl``, run
   record "Scan chains ordered on the clock tree"): each chain keeps its

@@ -280,6 +280,42 @@ every level lies within 1.5 ps at every endpoint (the sessions
 ``extraction`` and ``alone``). The tables of the sections above are those
 of release 1.0 and were not made again.
 
+Output hold as written
+----------------------
+
+Since ``51edb5b`` the flow raises each output's minimum delay by the
+difference between the two timers' reading of the reference register (late
+arrival less the shared clock path, against the early arrival), so that
+the flow's hold check at an output is sign-off's. The hand-off constraints
+are written without that raise, and a timer that reads them as the router
+does took the difference back: on the clean build at ``51edb5b`` the
+router's session with revision B's top hand-off file read -0.44 ps of hold
+at the fast corner at an output, where sign-off read +16.2 ps for the
+level.
+
+Where the routes are repaired (the partitions' detailed route stage, the
+top's detailed route and trim stages), the raise now stops at that
+repair's hold margin (``output_hold_cap``: 6 ps in the partitions, 17 ps at
+the top). The repair then leaves every output at least at zero as the
+router reads the constraints as written, and at least at the margin as
+sign-off reads them. The hand-off check (``make handoff``) now fails when
+the fresh session's worst setup or hold is negative.
+
+On the clean build at ``1f4fe43``, ``make handoff`` wrote the 36 files and
+the fresh sessions agreed with the writing sessions within 0.1 ps. The
+router's worst hold with the hand-off files, at the fast corner:
+
+==============  ==========  ==========
+level           A           B
+==============  ==========  ==========
+rau_lane        +7.18 ps    (the same)
+rau_prefix      +7.99 ps    +14.27 ps
+rau             +5.69 ps    +16.98 ps
+==============  ==========  ==========
+
+The top of revision A is the thinnest. Sign-off's hold figures of the same
+layouts are those of the whole runs (README).
+
 Not checked
 -----------
 

@@ -338,3 +338,63 @@ With ``include scripts/power.mk`` in the Makefile::
     make power-groups BUILD=<build folder>       # writes $(BUILD)/power
     make gate-duty BUILD=<build folder>          # revision A netlists; REVISION=b for B's
     make power-groups-test
+
+
+Release 1.1, clean build at 1f4fe43
+-----------------------------------
+
+The flow of release 1.1 (outlines re-fitted, chains to the nearest leaf
+within 30 um in the partitions, power recovery at the partitions' global
+route, the top's clock trimmed by register group, the lane's sum unit
+behind gates of its own), whole sign-off runs of the clean checkout at
+``1f4fe43`` (all five SIGNOFF PASS), table of ``make power-groups``:
+
+================================  ======  ========  ========  =====  =====  =======  =======
+group (mW)                        lane    prefix A  prefix B  top A  top B  block A  block B
+================================  ======  ========  ========  =====  =====  =======  =======
+clock tree                         2.775     1.231     1.181  5.052  4.598   17.385   16.881
+   clock gates                     0.049     0.033     0.025  0.050  0.050    0.280    0.271
+   tree buffers and inverters      2.726     1.198     1.156  2.245  2.193   14.348   14.255
+   delay steps and trim buffers        0         0         0  2.757  2.354    2.757    2.354
+registers                          8.859     2.364     2.349  2.152  2.111   39.951   39.895
+   scan flip-flops                 8.859     2.364     2.349  2.142  2.102   39.942   39.885
+   other flip-flops and latches        0         0         0  0.010  0.010    0.010    0.010
+combinational                      5.244     0.730     0.753  1.235  1.179   22.941   22.909
+   logic                           4.753     0.462     0.446  0.203  0.129   19.676   19.585
+   repeaters                       0.445     0.262     0.299  0.837  0.992    2.881    3.072
+   hold cells                      0.046     0.005     0.008  0.195  0.058    0.385    0.251
+SRAMs, Liberty                     9.047    24.148    24.152      0      0   60.337   60.341
+SRAMs, specification's allowance  12.000    48.000    48.000      0      0   96.000   96.000
+leakage, all cells                 0.412     1.034     1.034  0.032  0.026    2.712    2.707
+   of which SRAMs                  0.387     1.031     1.031      0      0    2.578    2.578
+total                             38.337    77.507    77.469  8.470  7.914  239.326  238.733
+================================  ======  ========  ========  =====  =====  =======  =======
+
+Against release 1.0 and the candidate, in mW:
+
+==========  ===========  ===========  ===========  ==========================================
+level       a7d121c      51edb5b      1f4fe43      against release 1.0, by group
+==========  ===========  ===========  ===========  ==========================================
+lane        39.178       39.321       38.337       registers -0.508, clock tree -0.313,
+                                                   hold cells -0.034
+prefix A    77.554       77.634       77.507       registers -0.059, repeaters -0.083,
+                                                   clock tree +0.062
+prefix B    77.703       77.606       77.469       repeaters -0.118, registers -0.045
+top A       8.401        7.941        8.470        delay steps and trim buffers +0.378,
+                                                   tree buffers -0.372
+top B       7.312        7.705        7.914        clock tree +0.490 (delay steps +0.556)
+block A     242.667      242.859      239.326      -3.341
+block B     241.728      242.595      238.733      -2.995
+==========  ===========  ===========  ===========  ==========================================
+
+Workload power is lower than release 1.0's at every partition and for the
+block in both revisions. Most of it is the lane's: the sum unit's gates
+(about 0.76 mW a lane, from the lane's gatesim and power runs before and
+after the change on the same outline, 39.099 and 38.337 mW) and a smaller
+clock tree on the lower outline. The prefix partition's margin is thin in
+revision A (0.047 mW): its power recovery at global route sized cells down
+(prefix A, partial runs on the first re-fitted width: 77.699 mW without,
+77.417 mW with), and the narrower outline gave some of it back. The tops'
+own power rose: they hold more delay steps and trim buffers, which bring
+the port registers to sign-off's mean arrival (run record "Top clock
+arrival by register group"). The top's delay steps stay ``BUFx24``.
