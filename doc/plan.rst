@@ -178,14 +178,13 @@ Sizing parameter
   19,000 in the prefix partition and 9,000 of the top's own). The design
   measures its placed total against that figure as built, with every
   function in place and no cell added for size. The final layouts of
-  revision A hold 191,195 placed cells (four lanes of 39,133, 8,532 in the
-  prefix partition, 26,131 in the top), 1.49 times the estimate, and those
-  of revision B 189,872. A lane is 1.57 times its estimate, the prefix
-  partition 0.45 times and the top 2.9 times. Release 1.0 (``a7d121c``)
-  held 203,983 and 202,650.
+  revision A hold 192,900 placed cells (four lanes of 39,553, 8,419 in the
+  prefix partition, 26,269 in the top), 1.51 times the estimate, and those
+  of revision B 192,119. Release 1.0 (``a7d121c``) held 203,983 and
+  202,650, and the candidate at ``51edb5b`` 191,195 and 189,872.
 
   Placed cells exclude fill, tap cells and macros. The table counts them by
-  kind on the final layouts of the clean build at ``51edb5b``, which the
+  kind on the final layouts of the clean build at ``1f4fe43``, which the
   levels' whole sign-off runs read, from ``make cell-account``. That target
   lists each stage's database (placement, clock tree, global route,
   detailed route, final; the top's final stage follows its clock trim) and
@@ -196,45 +195,43 @@ Sizing parameter
   ==================================  =========  =========  =========  ==========  ==========
   cells                               lane       prefix A   prefix B   top A       top B
   ==================================  =========  =========  =========  ==========  ==========
-  synthesized logic                   26,535     4,555      4,577      5,739       5,845
-  synthesized registers               8,949      2,252      2,252      4,374       4,374
-  clock gates                         28         13         13         275         286
-  logic restructured by repair        934        43         18         182         81
+  synthesized logic                   26,278     4,565      4,565      5,647       5,736
+  synthesized registers               8,956      2,252      2,252      4,374       4,374
+  clock gates                         36         13         13         285         280
+  logic restructured by repair        1,201      38         28         286         201
   tie cells                           10         0          0          9           9
-  clock tree buffers and inverters    517        138        160        474         478
-  port buffers                        197        641        639        1,365       1,365
-  repeaters, slew and length repair   5          6          17         1,109       1,187
-  repeaters, setup repair             1,582      392        485        6,021       6,358
-  hold cells                          376        492        764        6,583       4,432
-  placed                              39,133     8,532      8,925      26,131      24,415
-  synthesized netlist                 36,530     6,886      6,886      10,390      10,390
-  tap cells                           1,961      2,688      2,536      10,385      9,895
-  fill cells                          193,005    32,257     24,851     2,346,214   2,126,085
+  clock tree buffers and inverters    449        137        135        547         511
+  port buffers                        192        640        639        1,368       1,371
+  repeaters, slew and length repair   1          1          20         1,002       1,290
+  repeaters, setup repair             1,315      359        740        6,198       5,977
+  hold cells                          1,115      414        953        6,553       4,813
+  placed                              39,553     8,419      9,345      26,269      24,562
+  synthesized netlist                 36,454     6,886      6,886      10,390      10,390
+  tap cells                           1,916      2,688      2,538      10,295      9,819
+  fill cells                          178,134    28,475     24,509     2,340,435   2,135,809
   ==================================  =========  =========  =========  ==========  ==========
 
   The top's clock gates include the copies that its clock tree step makes
-  of a gate with many loads (201 in A, 212 in B). Restructured logic
-  replaces synthesized gates that the repair removes (201 at the top of
+  of a gate with many loads (211 in A, 206 in B). Restructured logic
+  replaces synthesized gates that the repair removes (293 at the top of
   revision A).
 
-  The top of revision A grows by 15,741 cells from its synthesized
-  netlist. Hold repair adds 6,583 of them: 12 at the clock tree stage,
-  3,483 on the global routes and 3,090 on the routed wires; the clock
-  trim's repair kept none. Setup repair adds 7,702 repeaters at placement
-  and 821 at the clock tree stage, and removes 2,506 of them, which leaves
-  6,021. Port buffers add 1,365, slew and length repair 1,109 (1,410 at
-  placement), the clock tree 474 buffers and 201 gate copies, and tie cells
-  7, while 182 restructured gates stand in place of 201 synthesized ones.
+  The top of revision A grows by 15,879 cells from its synthesized
+  netlist. Hold repair adds 6,553 of them: 4 at the clock tree stage,
+  3,847 on the global routes and 2,702 on the routed wires; the clock
+  trim's repair kept none. Setup repair adds 8,449 repeaters at placement
+  and 1,607 at the clock tree stage, removes 3,859 of them and adds one in
+  the trim, which leaves 6,198. Port buffers add 1,368, slew and length
+  repair 1,002, the clock tree 547 buffers and 211 gate copies, and tie
+  cells 7, while 286 restructured gates stand in place of 293 synthesized
+  ones.
 
-  Against release 1.0 the top holds 2,549 fewer hold cells. The scan
-  chains, ordered on the clock tree since then, hold 1,252 of them (3,387
-  before), and the partitions 27 (lane) and 5 (prefix A) on their chains
-  (2,384 and 366 before). What remains at the top pads the feature bus and
-  candidate inputs, whose minimum delay counts from the mean arrival with
-  no credit for a shared clock path (run record "Hold cells by interface
-  and unit"). The slew margin of 20% at the top's clock tree and global
-  route stages costs few repeaters: those two repairs added 46 in revision
-  A, against 1,410 from the placement's repair without a margin.
+  Against release 1.0 the top holds 2,579 fewer hold cells. The scan
+  chains, ordered on the clock tree, hold 1,162 of them (3,387 before), and
+  the partitions 148 (lane) and 42 (prefix A) on their chains (2,384 and
+  366 before). What remains at the top pads the feature bus and candidate
+  inputs, whose minimum delay counts from the mean arrival with no credit
+  for a shared clock path (run record "Hold cells by interface and unit").
 
 RTL freeze
   The RTL was frozen at commit ``5beade5``. A later change needs a reason
