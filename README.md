@@ -106,7 +106,7 @@ specification's utilization, takes back at its cause the clock skew that
 the candidate at commit 51edb5b spent, puts the lane's sum unit behind
 clock gates of its own, and is to be the release. Its clean build is the
 one above, at commit 1f4fe43. Every whole run passes and power is lower
-than release 1.0's at every level and for the block, but `make flat-timing`
+than release 1.0's in every partition and for the block, but `make flat-timing`
 misses revision A's pair skew by 4.3 ps and the release runs were not
 run, so release 1.0 stays the release. The candidate at 51edb5b (scan
 chains ordered on the clock tree, hold repaired where the parasitics are
@@ -166,7 +166,7 @@ The aims, each with its run record:
 | other gates over 0.2 mW a lane | none: the best single gate would save 0.16 mW | `runs/rau_sum_gate.rst` |
 | chains to the nearest leaf | built in both partitions: lane chain steps 17.4 mm (30.9 mm at 51edb5b) | `runs/rau_scan_order.rst` |
 | smaller delay steps | measured, not used: `BUFx12f` would save 7% and come 13 ps early at FF behind ten steps | `runs/rau_clock_groups.rst` |
-| workload power lower than release 1.0's | met at every level and for the block | `runs/power.rst` |
+| workload power lower than release 1.0's | met in the lane, the prefix partition and the block in both revisions; the tops' own power rose (8.40 -> 8.47 mW in A, 7.31 -> 7.91 mW in B, more delay steps) | `runs/power.rst` |
 | hold cells at half of release 1.0's | met in the lane and prefix A; missed in prefix B (953 against 611) and the tops (6,553 against 4,566; 4,813 against 3,675) | `runs/rau_hold_cells.rst` |
 | scan-path hold cells at a quarter | met in the partitions; missed at the tops (1,162 against 847; 1,156 against 842) | `runs/rau_scan_order.rst` |
 | placed and hold cells at or below the candidate's | see below | this section |
