@@ -497,23 +497,36 @@ Clock trees
   of registers that face a partition is brought within 10 ps of that
   partition's registers. What changed is routed and extracted again.
 
-  The partitions come next, with the registers that follow them, in up to
-  eight more rounds. Flat timing of the clean build at ``3591e57`` had the
-  lanes 30 to 46 ps before the candidate buffer's registers, since the
-  partitions' taps had only been balanced on the placement's estimates. A
-  lane's registers (its ``clk`` pin's arrival plus its own insertion delay)
-  aim at the middle of the range of arrivals of the top's port registers
-  that it exchanges data with, so that the worst pair on either side is
-  least. The prefix partition meets only two port registers; it aims at
-  every register of the top that it meets, less its 20 ps lead. A partition
-  gains small buffers (``BUFx2``, about 31 ps) or half steps (``BUFx3`` in
-  SLVT, about 17 ps) in front of its tap, aimed at the slow corner, where
-  the skew target stands. Each tap of registers that face a partition
-  follows within 10 ps, and the clock gates under such a tap first meet
-  the tap's latest gate: in revision B one copy of the tile's offset gate,
-  with two levels of buffers below it, came 42 ps after the others. Setup
-  and hold are then repaired once more on the routes, which covers the
-  paths into the partitions that the later clock at their pins shortens.
+  The partitions come next, with the registers of the top that face
+  them, in up to eight more rounds. Flat timing pairs a register of the
+  top with a partition's register through one partition pin, and the
+  target stands on each pair. Each round measures every such pair on the
+  routed layout: the top's register from the extracted wires, and the
+  partition's from its ``clk`` pin's arrival plus that pin's earliest and
+  latest register arrival inside the partition, which the insertion step
+  writes for every port at each corner with the insertion's change for
+  each ps of slew at the pin, so that the slew that the top actually
+  drives (20.5 ps at the lanes, 34.2 ps at the prefix partition at the
+  slow corner) is allowed for. The prefix partition's pairs count beside
+  its 20 ps lead. The partitions' taps and the taps of the top's
+  registers that face partitions are then solved together: each in turn
+  takes the choice that brings its own worst pair at the slow corner
+  nearest its offset, the others held, until none changes, and the choices
+  are made on the layout at once. A choice is at most one structural
+  change in front of the tap (a delay step off, a small buffer ``BUFx2``
+  of about 31 ps, or a half step ``BUFx3`` in SLVT of about 18 ps) and up
+  to three flavour moves of its delay steps: a ``BUFx24`` step in RVT is
+  about 9.6 ps later than in LVT, in SLVT about 5.5 ps earlier, with the
+  same outline, pins and wires. A partition's mean arrival stays under
+  the bound that flat timing sets (the arrival stated above, plus 10%,
+  less a margin of 2 ps), since in revision B the lanes that followed the
+  top's late candidate registers came to 333.4 ps at the fast corner
+  against 330. A group within 20 ps of its offset and centred within 12 ps
+  keeps its clock. The clock gates under the interface taps then first meet
+  their tap's latest gate: in revision B one copy of the tile's offset
+  gate, with two levels of buffers below it, came 42 ps after the others.
+  Setup and hold are then repaired once more on the routes, which covers
+  the paths that the moved clocks shorten.
 
   ``hclk`` has a tree of its own from its pin on the west edge to the
   AHB-Lite registers. It crosses to ``clk`` only under bounded delays, so

@@ -42,5 +42,66 @@ if {[llength $times] < 100} {
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set file [open $::env(OUT) a]
 puts $file [format "dict set ::partition_insertion %s %s %.2f" $design $corner $mean]
+
+# each port's registers inside the partition, earliest and latest arrival:
+# flat timing pairs the top's registers with these, and the lane's own
+# registers spread over 15 ps at the slow corner, so a partition aimed by
+# its mean alone left its worst pair 34 ps off (revision A, lane 0)
+proc register_arrival {clock_pin} {
+  with_output_to_variable text {report_arrival -digits 3 $clock_pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+# the clock and the scan ports form no pair in the functional mode
+set ports 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name eq "clk" || [string match scan_* $name]} continue
+  if {[get_property $port direction] eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+  }
+  set arrivals {}
+  foreach end $ends {
+    if {[catch {get_cells -of_objects $end} cell] || ![llength $cell]} continue
+    if {[get_property $cell is_macro]} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $clock_pin]} continue
+    set time [register_arrival $clock_pin]
+    if {$time ne ""} {
+      lappend arrivals $time
+    }
+  }
+  if {![llength $arrivals]} continue
+  puts $file [list dict set ::partition_port_arrival $design $corner $name \
+    [list [format %.2f [tcl::mathfunc::min {*}$arrivals]] [format %.2f [tcl::mathfunc::max {*}$arrivals]]]]
+  incr ports
+}
+
+# the top's taps drive the partitions' clk pins at other slews than the
+# one assumed here (lanes 20.5 ps, prefix partition 34.2 ps at the slow
+# corner, clean build at 1f4fe43), and a slower edge delays the tree
+# inside: the insertion's change for each ps of slew, from a second
+# measurement 10 ps faster, lets the top correct the port arrivals
+set_input_transition [expr {$::env(PIN_SLEW) - 10.0}] [get_ports clk]
+set faster {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  set time [register_arrival $pin]
+  if {$time ne ""} {
+    lappend faster $time
+  }
+}
+set slope [expr {($mean - [tcl::mathop::+ {*}$faster] / [llength $faster]) / 10.0}]
+puts $file [format "dict set ::partition_pin_slew %s %s %.2f" $design $corner $::env(PIN_SLEW)]
+puts $file [format "dict set ::partition_slew_slope %s %s %.4f" $design $corner $slope]
 close $file
-puts [format "insertion: %s %s, %d registers, mean %.2f ps" $design $corner [llength $times] $mean]
+puts [format "insertion: %s %s, %.3f ps of insertion for each ps of slew at the clk pin" $design $corner $slope]
+if {$ports < 10} {
+  error "insertion: only $ports ports of $design reach a register"
+}
+puts [format "insertion: %s %s, %d registers, mean %.2f ps; %d ports reach registers" $design $corner \
+  [llength $times] $mean $ports]

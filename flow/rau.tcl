@@ -35,6 +35,12 @@ set area_per_period 20
 set capture_lag 0.0
 set prefix_lead 20.0
 
+# the plan's clock arrival at each level's registers (their mean, midway
+# between early and late), which flat timing holds every level to within
+# 10%: the trim keeps each partition under that bound less a margin
+set stated_arrival {a {slow 500.0 fast 320.0} b {slow 480.0 fast 300.0}}
+set arrival_margin 2.0
+
 # scan chains step to a leaf whose clock comes later only where no other
 # leaf lies within 100 um more, and then to the nearest such leaf
 # (flow/scan_order.tcl): going to the latest leaf instead made the chains

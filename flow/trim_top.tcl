@@ -28,8 +28,21 @@ set fine_guess {slow 30.0 fast 16.0}
 # at the slow corner in front of a tap
 set half_cell BUFx3_ASAP7_75t_SL
 set half_guess {slow 18.0 fast 10.0}
-set partition_tolerance 6.0
+# a partition, or a tap of registers that face partitions, is trimmed
+# while a pair of it lies further than this from its designed offset at
+# the slow corner (flat timing allows 30 ps), or its pairs' middle further
+# than the tolerance
+set pair_limit 20.0
 set change_cost 3.0
+# a delay step's flavour: the steps are BUFx24 in LVT, and the same cell in
+# RVT or SLVT has the same outline and pins, so a swap needs no new
+# placement or wire. Whole and half steps (about 31 and 18 ps at the slow
+# corner) left revision B's lane 3 with a pair 31 ps off in the first trial
+# with pairs, where no step brought the worst pair nearer; a swap moves a
+# tap by a few ps
+set step_flavours {L BUFx24_ASAP7_75t_L R BUFx24_ASAP7_75t_R SL BUFx24_ASAP7_75t_SL}
+set swap_cost 1.0
+set swap_limit 3
 
 proc late_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
@@ -418,19 +431,23 @@ proc reroute_changes {touched} {
 # the partitions' registers came 30 to 46 ps before the top's port
 # registers that they exchange data with (revision A, slow corner, flat
 # timing of the clean build), since their taps had been balanced only on
-# the placement's estimates. Each partition is a group of the trim as well:
-# its registers (clk pin plus its own insertion) aim at the middle of the
-# range of arrivals of the top's port registers that it exchanges data
-# with, so that the worst pair on either side is least; the interface taps
-# follow. The prefix partition meets only two port registers, and aimed at
-# them it stayed 36 ps before the grant registers that sit between it and
-# the lanes, so it aims at every register of the top that it meets, less
-# prefix_lead. With the interface registers counted for the lanes too, the
-# lanes and the interface taps pulled each other, and the worst pair of
-# revision A rose from 25.6 to 34.3 ps (flat timing). Only
-# the slow corner is aimed at, where the skew target stands; the interface
-# taps follow their partitions, and the hold repair after the rounds covers
-# the paths into the partitions
+# the placement's estimates. Each partition is a group of the trim as well.
+# Aimed at the middle of the top's registers that it meets, with its own
+# registers taken at their mean insertion, lane 0 of revision A still
+# left a pair 34.3 ps apart at the slow corner (flat timing of the clean
+# build at 1f4fe43): the grant registers for the lanes lie at the late end
+# of the top's registers, and the lane registers that they feed at the
+# early end of the lane's own, which spread over 15 ps. So each pair that
+# flat timing forms is taken here as it is: a register of the top and,
+# through one pin of the partition, the earliest and latest of the
+# partition's registers behind that pin (their arrival from its clk pin,
+# written by the insertion step for each corner), beside the prefix
+# partition's designed lead. The taps of the top's registers that face
+# partitions are trimmed against their worst pair at the slow corner, where
+# the skew target stands; then, once they hold still, the partitions
+# against theirs, so that the two do not chase each other; then the clock
+# gates below those taps. The hold repair after the rounds
+# covers the paths that the moved clocks shorten
 proc partition_tap {name} {
   set pin [get_pins $name/clk]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -445,8 +462,12 @@ proc partition_tap {name} {
   error "trim: no clock tap found in front of $name/clk"
 }
 
-proc partition_partners {name every} {
+# pairs of one partition: {port, clock pin of the top's register}, for
+# every port whose registers the insertion step found
+proc partition_pairs {name} {
+  set master [dict get $::partition_of $name]
   set found {}
+  set missing 0
   foreach pin [get_pins $name/*] {
     set direction [get_property $pin direction]
     if {$direction eq "input"} {
@@ -456,51 +477,89 @@ proc partition_partners {name every} {
     } else {
       continue
     }
+    set port [lindex [split [get_full_name $pin] /] end]
+    set cells {}
     foreach end $ends {
       # ports among the ends have no cell
       if {[catch {get_cells -of_objects $end} cell] || ![llength $cell]} continue
       set cell [get_full_name $cell]
       if {[dict exists $::partition_of $cell] || ![llength [get_pins -quiet $cell/CLK]]} continue
-      if {$every || [dict exists $::port_registers $cell]} {
-        dict set found $cell 1
-      }
+      dict set cells $cell 1
+    }
+    if {![dict size $cells]} continue
+    if {![dict exists $::partition_port_arrival $master slow $port] ||
+        ![dict exists $::partition_port_arrival $master fast $port]} {
+      incr missing
+      continue
+    }
+    foreach cell [dict keys $cells] {
+      lappend found [list $port [get_full_name [get_pins $cell/CLK]]]
     }
   }
-  lmap cell [dict keys $found] {get_pins $cell/CLK}
-}
-
-set partition_pins {}
-dict for {name master} $partition_of {
-  set pins [partition_partners $name [expr {$master eq "rau_prefix"}]]
-  if {[llength $pins]} {
-    dict set partition_pins $name $pins
-    puts [format "trim: %s (%s, tap %s) exchanges data with %d of the top's registers" $name $master \
-      [partition_tap $name] [llength $pins]]
+  if {$missing} {
+    puts [format "trim: %s: %d pins meet the top's registers but have no register arrival of %s" $name $missing $master]
   }
+  return $found
 }
 
-# a partition's registers against the middle of its partners' range
+set partition_pairs {}
+set pairs_of_register {}
+dict for {name master} $partition_of {
+  set pairs [partition_pairs $name]
+  if {![llength $pairs]} continue
+  dict set partition_pairs $name $pairs
+  foreach pair $pairs {
+    dict lappend pairs_of_register [lindex $pair 1] [list $name [lindex $pair 0]]
+  }
+  puts [format "trim: %s (%s, tap %s) forms %d pairs with %d of the top's registers" $name $master \
+    [partition_tap $name] [llength $pairs] [llength [lsort -unique [lmap pair $pairs {lindex $pair 1}]]]]
+}
+
+# a partition's clock as its registers see it: the arrival at its clk
+# pin, corrected for the slew there against the one that the insertion
+# step assumed
+proc partition_clock {name scene} {
+  set master [dict get $::partition_of $name]
+  set pin [get_pins $name/clk]
+  with_output_to_variable text {report_slews -scene $scene $pin}
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "trim: no slew read at $name/clk: $text"
+  }
+  expr {[mid_arrival $pin $scene] + [dict get $::partition_slew_slope $master $scene] *
+    ($slew - [dict get $::partition_pin_slew $master $scene])}
+}
+
+# each pair's skew beside the designed offset, as flat timing counts it:
+# the partition's register less the top's, plus the prefix partition's
+# lead; a pin's registers give its earliest and latest
+proc pair_deviations {scene pairs {clocks {}}} {
+  set found {}
+  foreach pair $pairs {
+    lassign $pair name port top_pin
+    if {![dict exists $clocks $name]} {
+      dict set clocks $name [partition_clock $name $scene]
+    }
+    set top [mid_arrival [get_pins $top_pin] $scene]
+    if {$top eq ""} continue
+    set master [dict get $::partition_of $name]
+    lassign [dict get $::partition_port_arrival $master $scene $port] early late
+    set lead [expr {$master eq "rau_prefix" ? $::prefix_lead : 0.0}]
+    lappend found [expr {[dict get $clocks $name] + $early - $top + $lead}] \
+      [expr {[dict get $clocks $name] + $late - $top + $lead}]
+  }
+  return $found
+}
+
+# a partition's offset: the middle of its pairs' deviations, and the
+# earliest and latest of them
 proc measure_partitions {} {
   set found {}
-  dict for {name pins} $::partition_pins {
-    set master [dict get $::partition_of $name]
+  dict for {name pairs} $::partition_pairs {
     foreach scene {slow fast} {
-      set times {}
-      foreach pin $pins {
-        set time [mid_arrival $pin $scene]
-        if {$time ne ""} {
-          lappend times $time
-        }
-      }
-      set low [tcl::mathfunc::min {*}$times]
-      set high [tcl::mathfunc::max {*}$times]
-      set aim [expr {($low + $high) / 2}]
-      if {$master eq "rau_prefix"} {
-        set aim [expr {$aim - $::prefix_lead}]
-      }
-      set arrival [expr {[mid_arrival [get_pins $name/clk] $scene] + [dict get $::partition_insertion $master $scene]}]
-      set offset [expr {$arrival - $aim}]
-      dict set found $name $scene [list $offset [expr {$offset - ($high - $low) / 2}] [expr {$offset + ($high - $low) / 2}]]
+      set values [pair_deviations $scene [lmap pair $pairs {list $name {*}$pair}]]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      dict set found $name $scene [list [expr {($low + $high) / 2}] $low $high]
     }
   }
   return $found
@@ -508,10 +567,364 @@ proc measure_partitions {} {
 
 proc report_partitions {label found} {
   dict for {name values} $found {
-    puts [format "trim: %s, %s: %+.1f ps (slow) and %+.1f ps (fast) from the middle of the top's registers it meets, which span %.1f ps (slow)" \
-      $label $name [lindex [dict get $values slow] 0] [lindex [dict get $values fast] 0] \
-      [expr {[lindex [dict get $values slow] 2] - [lindex [dict get $values slow] 1]}]]
+    lassign [dict get $values slow] middle low high
+    lassign [dict get $values fast] fast_middle fast_low fast_high
+    puts [format "trim: %s, %s: pairs from %+.1f to %+.1f ps beside the offset (slow), %+.1f to %+.1f ps (fast)" \
+      $label $name $low $high $fast_low $fast_high]
   }
+}
+
+# a delay step's change of delay in each other flavour, measured on one
+# step of the layout that is still in the trunk's flavour and put back
+proc step_master {name} {
+  [[[ord::get_db_block] findInst $name] getMaster] getName
+}
+
+proc set_step_master {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+proc flavour_deltas {} {
+  set trunk [dict get $::step_flavours L]
+  set probe ""
+  foreach cell [get_cells -quiet clk_delay_*] {
+    if {[step_master [get_full_name $cell]] eq $trunk} {
+      set probe [get_full_name $cell]
+      break
+    }
+  }
+  if {$probe eq ""} {
+    return {}
+  }
+  set found {}
+  foreach scene {slow fast} {
+    dict set base $scene [cell_delay $probe $scene]
+  }
+  foreach flavour {R SL} {
+    set_step_master $probe [dict get $::step_flavours $flavour]
+    foreach scene {slow fast} {
+      dict set found $flavour $scene [expr {[cell_delay $probe $scene] - [dict get $base $scene]}]
+    }
+  }
+  set_step_master $probe $trunk
+  return $found
+}
+
+# one round: measure on extracted wires, choose for each group off the mean
+# the number of steps to take off and small buffers to add that brings its
+# worst corner nearest the mean, edit, and route what changed
+# a delay step's flavour as a level: SLVT -1, LVT (the trunk's) 0, RVT +1;
+# other cells have none
+proc step_level {name} {
+  if {![string match clk_delay_* $name]} {
+    return ""
+  }
+  set master [step_master $name]
+  foreach {flavour level} {SL -1 L 0 R 1} {
+    if {$master eq [dict get $::step_flavours $flavour]} {
+      return $level
+    }
+  }
+  return ""
+}
+
+# the steps that a count of flavour moves changes, one level each, in the
+# order that both the choice and its edit take: upwards the first step
+# below RVT, downwards the first above SLVT; empty if too few
+proc flavour_moves {cells count} {
+  set levels {}
+  foreach cell $cells {
+    set level [step_level $cell]
+    if {$level ne ""} {
+      dict set levels $cell $level
+    }
+  }
+  set moves {}
+  set step [expr {$count > 0 ? 1 : -1}]
+  for {set index 0} {$index < abs($count)} {incr index} {
+    set found ""
+    dict for {cell level} $levels {
+      if {($step > 0 && $level < 1) || ($step < 0 && $level > -1)} {
+        set found $cell
+        break
+      }
+    }
+    if {$found eq ""} {
+      return ""
+    }
+    set from [dict get $levels $found]
+    dict set levels $found [expr {$from + $step}]
+    lappend moves [list $found $from [expr {$from + $step}]]
+  }
+  return $moves
+}
+
+proc level_delay {level deltas scene} {
+  if {$level == 1} {
+    return [dict get $deltas R $scene]
+  } elseif {$level == -1} {
+    return [dict get $deltas SL $scene]
+  }
+  return 0.0
+}
+
+# the choices for one tap: delay steps off (nearest first), small buffers
+# and a half step on (the solve on pairs takes at most one such change),
+# and flavour moves of the
+# steps left (a positive count up towards RVT, a negative one down towards
+# SLVT), each with its shift at both corners and its cost. A choice of six
+# changes, three steps off and three buffers on, moved a lane 31 ps where
+# 10 ps were expected, and one of two, 11 ps more than expected, since the
+# new cells' wires differ from the old; a flavour move keeps every wire
+proc tap_options {tap halves cell_delays deltas {most 99}} {
+  set before [delay_before $tap]
+  set options [list {0 0 0 0 0.0 0.0 0.0}]
+  for {set off 0} {$off <= [llength $before]} {incr off} {
+    set removed [lrange $before 0 [expr {$off - 1}]]
+    set reach [expr {($halves && [dict size $deltas]) ? $::swap_limit : 0}]
+    for {set add 0} {$add <= 4} {incr add} {
+      for {set half 0} {$half <= $halves} {incr half} {
+        if {$off + $add + $half > $most} continue
+        for {set swap -$reach} {$swap <= $reach} {incr swap} {
+          if {!$off && !$add && !$half && !$swap} continue
+          set moves {}
+          if {$swap} {
+            set moves [flavour_moves [lrange $before $off end] $swap]
+            if {![llength $moves]} continue
+          }
+          set shifts {}
+          foreach scene {slow fast} {
+            set shift [expr {$add * [dict get $cell_delays fine $scene] + $half * [dict get $cell_delays half $scene]}]
+            foreach cell $removed {
+              regexp {^clk_([a-z]+)_} $cell -> class
+              set shift [expr {$shift - [dict get $cell_delays $class $scene]}]
+            }
+            foreach move $moves {
+              lassign $move cell from to
+              set shift [expr {$shift + [level_delay $to $deltas $scene] - [level_delay $from $deltas $scene]}]
+            }
+            dict set shifts $scene $shift
+          }
+          lappend options [list $off $add $half $swap [dict get $shifts slow] [dict get $shifts fast] \
+            [expr {$::change_cost * ($off + $add + $half) + $::swap_cost * abs($swap)}]]
+        }
+      }
+    }
+  }
+  return $options
+}
+
+# a pair's earliest and latest deviation at a corner under the shifts of
+# its partition's tap and its top register's tap
+proc deviation {record scene shift} {
+  lassign $record partition tap slow_early slow_late fast_early fast_late
+  set moved [dict get $shift $partition $scene]
+  if {$tap ne ""} {
+    set moved [expr {$moved - [dict get $shift $tap $scene]}]
+  }
+  if {$scene eq "slow"} {
+    return [list [expr {$slow_early + $moved}] [expr {$slow_late + $moved}]]
+  }
+  list [expr {$fast_early + $moved}] [expr {$fast_late + $moved}]
+}
+
+# the cost of a partition's arrival over the plan's bound, after a shift
+proc over_bound {arrival tap slow fast} {
+  if {![dict exists $arrival $tap]} {
+    return 0.0
+  }
+  set excess [expr {max(0.0, [dict get $arrival $tap slow] + $slow) + max(0.0, [dict get $arrival $tap fast] + $fast)}]
+  expr {4.0 * $excess}
+}
+
+# the partitions and the taps of the top's registers that face them, solved
+# together on the pairs: each group in turn takes the choice that brings
+# its own worst pair at the slow corner nearest its designed offset, the
+# other groups' choices held, until no group changes; a pair moves with its
+# partition and against its top register's tap. Trimmed one after the
+# other on the layout, the two kinds chased each other: partitions first,
+# the lanes of revision B followed the interface registers, which came up
+# to 73 ps late out of the port rounds, and their mean arrival ended 53 ps
+# over the stated 480 ps; interface taps first, the key broadcast's stage
+# in revision A followed the lanes before they moved and ended 30 ps from
+# them
+proc solve_pairs {cell_delays deltas} {
+  set tap_of_register {}
+  dict for {tap values} $::interface_taps {
+    foreach pin [lindex $values 0] {
+      dict set tap_of_register [get_full_name $pin] $tap
+    }
+  }
+  foreach scene {slow fast} {
+    dict for {name pairs} $::partition_pairs {
+      dict set clocks $scene $name [partition_clock $name $scene]
+    }
+  }
+  # each pair: its partition, its interface tap or none, and its earliest
+  # and latest deviation at each corner
+  set records {}
+  dict for {name pairs} $::partition_pairs {
+    set master [dict get $::partition_of $name]
+    set lead [expr {$master eq "rau_prefix" ? $::prefix_lead : 0.0}]
+    foreach pair $pairs {
+      lassign $pair port top_pin
+      set tap [expr {[dict exists $tap_of_register $top_pin] ? [dict get $tap_of_register $top_pin] : ""}]
+      set record [list [partition_tap $name] $tap]
+      foreach scene {slow fast} {
+        set top [mid_arrival [get_pins $top_pin] $scene]
+        if {$top eq ""} {
+          set record {}
+          break
+        }
+        lassign [dict get $::partition_port_arrival $master $scene $port] early late
+        set base [expr {[dict get $clocks $scene $name] - $top + $lead}]
+        lappend record [expr {$base + $early}] [expr {$base + $late}]
+      }
+      if {[llength $record]} {
+        lappend records $record
+      }
+    }
+  }
+  # the groups: name, tap, sign of its shift in a pair, its options; a
+  # partition's mean arrival now, against the plan's bound
+  set groups {}
+  set arrival {}
+  dict for {name pairs} $::partition_pairs {
+    set tap [partition_tap $name]
+    dict set groups $tap [list "partition $name" 1 [tap_options $tap 1 $cell_delays $deltas 1]]
+    set master [dict get $::partition_of $name]
+    foreach scene {slow fast} {
+      dict set arrival $tap $scene [expr {[dict get $clocks $scene $name] + [dict get $::partition_insertion $master $scene] -
+        1.1 * [dict get $::stated_arrival $::revision $scene] + $::arrival_margin}]
+    }
+    puts [format "trim: solve, %s: mean arrival %+.1f ps (slow) and %+.1f ps (fast) against the plan's bound less the margin" \
+      $name [dict get $arrival $tap slow] [dict get $arrival $tap fast]]
+  }
+  foreach record $records {
+    set tap [lindex $record 1]
+    if {$tap ne "" && ![dict exists $groups $tap]} {
+      dict set groups $tap [list "[llength [lindex [dict get $::interface_taps $tap] 0]] registers at partitions" -1 \
+        [tap_options $tap 1 $cell_delays $deltas 1]]
+    }
+  }
+  set member {}
+  set index 0
+  foreach record $records {
+    dict lappend member [lindex $record 0] $index
+    if {[lindex $record 1] ne ""} {
+      dict lappend member [lindex $record 1] $index
+    }
+    incr index
+  }
+  # a pair's deviation at a corner under the current choices
+  set choice {}
+  set shift {}
+  dict for {tap group} $groups {
+    dict set choice $tap 0
+    dict set shift $tap {slow 0.0 fast 0.0}
+  }
+  set partition_taps {}
+  dict for {name pairs} $::partition_pairs {
+    dict set partition_taps [partition_tap $name] $name
+  }
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set moved_any 0
+    dict for {tap group} $groups {
+      lassign $group label sign options
+      if {![dict exists $member $tap]} continue
+      # the group's pairs without its own shift
+      set low Inf
+      set high -Inf
+      set own [dict get $shift $tap slow]
+      foreach index [dict get $member $tap] {
+        foreach value [deviation [lindex $records $index] slow $shift] {
+          set value [expr {$value - $sign * $own}]
+          set low [expr {min($low, $value)}]
+          set high [expr {max($high, $value)}]
+        }
+      }
+      # a group within the limit and centred keeps no change, unless a
+      # partition's arrival lies over its bound, which costs four times
+      # the excess
+      set best_cost [expr {max(abs($low), abs($high)) + [over_bound $arrival $tap 0.0 0.0]}]
+      if {$best_cost <= $::pair_limit && abs(($low + $high) / 2) <= $::tolerance} {
+        set best 0
+      } else {
+        set best 0
+        set option_index 0
+        foreach option $options {
+          lassign $option off add half swap slow fast cost
+          set value [expr {max(abs($low + $sign * $slow), abs($high + $sign * $slow)) + $cost +
+            [over_bound $arrival $tap $slow $fast]}]
+          if {$value < $best_cost - 1e-6} {
+            set best_cost $value
+            set best $option_index
+          }
+          incr option_index
+        }
+      }
+      if {$best != [dict get $choice $tap]} {
+        dict set choice $tap $best
+        lassign [lindex $options $best] off add half swap slow fast cost
+        dict set shift $tap [dict create slow $slow fast $fast]
+        set moved_any 1
+      }
+    }
+    if {!$moved_any} break
+  }
+  # the worst pair of each partition before and after, as the solve
+  # expects it
+  set zero {}
+  dict for {tap group} $groups {
+    dict set zero $tap {slow 0.0 fast 0.0}
+  }
+  dict for {tap name} $partition_taps {
+    if {![dict exists $member $tap]} continue
+    foreach which {zero shift} {
+      set values {}
+      foreach index [dict get $member $tap] {
+        lappend values {*}[deviation [lindex $records $index] slow [set $which]]
+      }
+      dict set range $which [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts [format "trim: solve, %s: pairs from %+.1f to %+.1f ps at the slow corner, expected %+.1f to %+.1f ps" $name \
+      {*}[dict get $range zero] {*}[dict get $range shift]]
+  }
+  set decisions {}
+  dict for {tap group} $groups {
+    set index [dict get $choice $tap]
+    if {!$index} continue
+    lassign $group label sign options
+    lappend decisions [list $tap $label {*}[lrange [lindex $options $index] 0 5]]
+  }
+  return $decisions
+}
+
+# a choice made: steps off, small buffers and a half step on, steps to
+# another flavour; returns the nets whose pins changed
+proc apply_choice {tap off add half swap} {
+  set before [delay_before $tap]
+  set touched {}
+  if {$swap} {
+    foreach move [flavour_moves [lrange $before $off end] $swap] {
+      lassign $move cell from to
+      set_step_master $cell [dict get $::step_flavours [dict get {-1 SL 0 L 1 R} $to]]
+    }
+  }
+  foreach name [lrange $before 0 [expr {$off - 1}]] {
+    lappend touched [remove_delay_cell $name]
+  }
+  for {set index 0} {$index < $add} {incr index} {
+    lappend touched {*}[add_fine_cell $tap]
+  }
+  for {set index 0} {$index < $half} {incr index} {
+    lappend touched {*}[add_fine_cell $tap half]
+  }
+  return $touched
 }
 
 # one round: measure on extracted wires, choose for each group off the mean
@@ -536,12 +949,19 @@ proc trim_round {round phase} {
       [dict get $cell_delays half $scene]]
   }
 
+  set deltas [flavour_deltas]
+  if {[dict size $deltas]} {
+    puts [format "trim: a delay step in RVT %+.1f ps (slow) and %+.1f ps (fast), in SLVT %+.1f ps and %+.1f ps" \
+      [dict get $deltas R slow] [dict get $deltas R fast] [dict get $deltas SL slow] [dict get $deltas SL fast]]
+  }
+
   # port taps: offsets from the mean of all port registers, and a choice
-  # costs its worst register; partitions: offsets from the middle of the
-  # top's registers that they meet; interface taps: offsets from their partitions'
-  # registers, and a choice costs its mean
+  # costs its worst register; partitions and interface taps: solved
+  # together on their pairs; interface gates: against the latest gate of
+  # their tap, and a choice costs its mean
   set plans {}
   set gate_plans {}
+  set decisions {}
   if {$phase eq "ports"} {
     dict for {tap pins} $::tap_pins {
       set offset {}
@@ -561,18 +981,8 @@ proc trim_round {round phase} {
         {slow fast} 1]
     }
   } else {
-    set partitions [measure_partitions]
-    report_partitions "round $round" $partitions
-    dict for {name values} $partitions {
-      lappend plans [list [partition_tap $name] "partition $name" $values 0 $::partition_tolerance {slow} 1]
-    }
-    # half steps here too: the tile's offset registers in revision B sat
-    # 14 ps after their aim, beyond what a whole step could mend
-    dict for {tap values} $::interface_taps {
-      lappend plans [list $tap "[llength [lindex $values 0]] registers at partitions" \
-        [dict create slow [dict get $found $tap slow] fast [dict get $found $tap fast]] 0 $::interface_tolerance \
-        {slow fast} 1]
-    }
+    report_partitions "round $round" [measure_partitions]
+    set decisions [solve_pairs $cell_delays $deltas]
     # the gates of one tap first meet its latest gate, which the tap's
     # own trim then brings to the partitions: the gates can only gain
     # delay, and the tap can lose it
@@ -600,6 +1010,13 @@ proc trim_round {round phase} {
 
   set touched {}
   set changes 0
+  foreach decision $decisions {
+    lassign $decision tap label off add half swap slow fast
+    puts [format "trim: %s, %s moves %+.1f ps (slow) and %+.1f ps (fast): %d cells off, %d small buffers and %d half steps on, %d flavour moves %s" \
+      $tap $label $slow $fast $off $add $half [expr {abs($swap)}] [expr {$swap < 0 ? "down" : "up"}]]
+    lappend touched {*}[apply_choice $tap $off $add $half $swap]
+    incr changes [expr {$off + $add + $half + abs($swap)}]
+  }
   foreach plan [concat $plans [list gates] $gate_plans] {
     # gates only once their taps hold still
     if {$plan eq "gates"} {
@@ -616,48 +1033,37 @@ proc trim_round {round phase} {
       lassign [dict get $offset $scene] average first last
       set cost_now [expr {$by_worst ? max($cost_now, abs($first), abs($last)) : max($cost_now, abs($average))}]
     }
-    set centred [expr {abs([lindex [dict get $offset slow] 0]) <= $::tolerance && abs([lindex [dict get $offset fast] 0]) <= $::tolerance}]
+    set centred 1
+    foreach scene $scenes {
+      if {abs([lindex [dict get $offset $scene] 0]) > $::tolerance} {
+        set centred 0
+      }
+    }
     if {$cost_now <= $limit && ($centred || !$by_worst)} continue
 
-    set before [delay_before $tap]
-    set best {0 0 0}
+    set best {0 0 0 0}
     set best_cost $cost_now
-    for {set off 0} {$off <= [llength $before]} {incr off} {
-      set removed [lrange $before 0 [expr {$off - 1}]]
-      for {set add 0} {$add <= 4} {incr add} {
-      for {set half 0} {$half <= $halves} {incr half} {
-        set cost 0.0
-        foreach scene $scenes {
-          set shift [expr {$add * [dict get $cell_delays fine $scene] + $half * [dict get $cell_delays half $scene]}]
-          foreach cell $removed {
-            regexp {^clk_([a-z]+)_} $cell -> class
-            set shift [expr {$shift - [dict get $cell_delays $class $scene]}]
-          }
-          lassign [dict get $offset $scene] average first last
-          set cost [expr {$by_worst ? max($cost, abs($first + $shift), abs($last + $shift)) : max($cost, abs($average + $shift))}]
-        }
-        set cost [expr {$cost + $::change_cost * ($off + $add + $half)}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best [list $off $add $half]
-        }
+    foreach option [tap_options $tap $halves $cell_delays $deltas] {
+      lassign $option off add half swap slow fast cost
+      set value 0.0
+      foreach scene $scenes {
+        set moved [expr {$scene eq "slow" ? $slow : $fast}]
+        lassign [dict get $offset $scene] average first last
+        set value [expr {$by_worst ? max($value, abs($first + $moved), abs($last + $moved)) : max($value, abs($average + $moved))}]
       }
+      set value [expr {$value + $cost}]
+      if {$value < $best_cost} {
+        set best_cost $value
+        set best [list $off $add $half $swap]
       }
     }
-    lassign $best off add half
-    if {$off == 0 && $add == 0 && $half == 0} continue
-    puts [format "trim: %s, %s %+.1f ps (slow) and %+.1f ps (fast) off their aim: %d of %d cells off, %d small buffers and %d half steps on" \
-      $tap $label [lindex [dict get $offset slow] 0] [lindex [dict get $offset fast] 0] $off [llength $before] $add $half]
-    foreach name [lrange $before 0 [expr {$off - 1}]] {
-      lappend touched [remove_delay_cell $name]
-    }
-    for {set index 0} {$index < $add} {incr index} {
-      lappend touched {*}[add_fine_cell $tap]
-    }
-    for {set index 0} {$index < $half} {incr index} {
-      lappend touched {*}[add_fine_cell $tap half]
-    }
-    incr changes [expr {$off + $add + $half}]
+    lassign $best off add half swap
+    if {$off == 0 && $add == 0 && $half == 0 && $swap == 0} continue
+    puts [format "trim: %s, %s %+.1f ps (slow) and %+.1f ps (fast) off their aim: %d cells off, %d small buffers and %d half steps on, %d flavour moves %s" \
+      $tap $label [lindex [dict get $offset slow] 0] [lindex [dict get $offset fast] 0] $off $add $half \
+      [expr {abs($swap)}] [expr {$swap < 0 ? "down" : "up"}]]
+    lappend touched {*}[apply_choice $tap $off $add $half $swap]
+    incr changes [expr {$off + $add + $half + abs($swap)}]
   }
   if {!$changes} {
     return 0
