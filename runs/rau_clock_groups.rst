@@ -67,16 +67,16 @@ On the partitions of the clean build at ``51edb5b``, the top from its clock
 tree stage with the scripts of the change (sign-off ``--only slack``, flat
 timing in mode func):
 
-=================================  ============  ============  ============  ============
-top                                A, 51edb5b    A, trial      B, 51edb5b    B, trial
-=================================  ============  ============  ============  ============
-flat pair skew beside offset, SS   -35.5 ps      -28.5 ps      -31.9 ps      -25.6 ps
-flat pair skew beside offset, FF   --            -25.0 ps      --            -25.2 ps
-port registers from mean, SS       39.2 ps       22.1 ps       34.6 ps       26.9 ps
-port registers, TT / FF            34.9 / 34.0   19.2 / 23.6   32.9 / 32.0   23.9 / 28.0
-sign-off setup / hold              +7.2 / +5.8   +17.4 / +16.3 +2.1 / +16.2  +8.0 / +16.2
-hold cells                         6,583         7,559         4,432         6,807
-=================================  ============  ============  ============  ============
+================================  ============  =============  ============  ============
+top                               A, 51edb5b    A, trial       B, 51edb5b    B, trial
+================================  ============  =============  ============  ============
+flat pair skew beside offset, SS  -35.5 ps      -28.5 ps       -31.9 ps      -25.6 ps
+flat pair skew beside offset, FF  --            -25.0 ps       --            -25.2 ps
+port registers from mean, SS      39.2 ps       22.1 ps        34.6 ps       26.9 ps
+port registers, TT / FF           34.9 / 34.0   19.2 / 23.6    32.9 / 32.0   23.9 / 28.0
+sign-off setup / hold             +7.2 / +5.8   +17.4 / +16.3  +2.1 / +16.2  +8.0 / +16.2
+hold cells                        6,583         7,559          4,432         6,807
+================================  ============  =============  ============  ============
 
 A first trial with only the gate placement and the mean of all registers
 still missed the pair skew (-36.1 ps, ``u_core_reset.released`` into lane
@@ -85,16 +85,16 @@ still missed the pair skew (-36.1 ps, ``u_core_reset.released`` into lane
 
 Spread of each group in ps at SS, TT and FF, 51edb5b and trial:
 
-==================  =============================  =============================
-group               A                              B
-==================  =============================  =============================
-candidate input     39.1/44.9/49.3, 30.0/33.8/35.6  32.9/35.3/40.1, 36.2/40.6/48.2
-results             27.8/28.9/37.9, 26.3/25.4/34.3  23.1/20.3/28.0, 31.9/32.6/41.4
-feature bus west    10.5/6.8/7.4, 11.8/6.2/6.7      8.0/11.1/12.3, 6.9/7.4/9.1
-feature bus east    50.5/40.9/41.2, 19.6/18.3/26.7  31.3/29.9/36.3, 19.5/22.1/28.2
-facing u_prefix     55.1/37.6/28.4, 26.5/27.9/29.8  59.5/30.8/29.7, 32.2/27.8/28.6
-facing u_lane0      44.1/51.5/55.3, 25.6/30.9/33.3  30.5/44.5/50.7, 32.2/34.8/43.7
-==================  =============================  =============================
+================  ==============================  ==============================
+group             A                               B
+================  ==============================  ==============================
+candidate input   39.1/44.9/49.3, 30.0/33.8/35.6  32.9/35.3/40.1, 36.2/40.6/48.2
+results           27.8/28.9/37.9, 26.3/25.4/34.3  23.1/20.3/28.0, 31.9/32.6/41.4
+feature bus west  10.5/6.8/7.4, 11.8/6.2/6.7      8.0/11.1/12.3, 6.9/7.4/9.1
+feature bus east  50.5/40.9/41.2, 19.6/18.3/26.7  31.3/29.9/36.3, 19.5/22.1/28.2
+facing u_prefix   55.1/37.6/28.4, 26.5/27.9/29.8  59.5/30.8/29.7, 32.2/27.8/28.6
+facing u_lane0    44.1/51.5/55.3, 25.6/30.9/33.3  30.5/44.5/50.7, 32.2/34.8/43.7
+================  ==============================  ==============================
 
 In revision B the candidate and result groups widened, though every
 register stays within 30 ps of the mean. The AHB-Lite registers are on
@@ -160,8 +160,147 @@ build at ``f80b1b2``, without the reset port buffers, missed by 1.5 ps on
 another pair (the prefix partition's west value broadcast into the west
 stage, -31.5 ps).
 
-The next step is to aim each partition at the registers of the top that it
-forms pairs with, register by register with the partition's own arrival at
-each port register, as flat timing pairs them, or to narrow the top's
-registers that meet lane 0 (the pass grant against the candidate link) to
-well under 30 ps. Neither was tried. The miss stands in ``signoff/pending``.
+The miss stood in ``signoff/pending`` after this build.
+
+Second attempt: the pairs as flat timing forms them
+---------------------------------------------------
+
+Cause
+~~~~~
+
+Read on the top's final layout of the clean build at ``1f4fe43`` (router's
+extraction, SS, middle of early and late) and in its flat session of
+revision A at SS:
+
+* The pass grant's registers for all four lanes (``pass_start_q``,
+  ``next_free_q``) sit in the top's south channel at x = 258 to 287 um,
+  over lane 1, not beside each lane's ports, on one tap of 272 registers
+  that face the lanes (``clk_tap_3415566``). Below that tap the tree
+  builder made four branches; the one that clocks these 10 registers runs
+  through a ``BUFx2`` and arrives at 535.5 to 538.3 ps, the other 262
+  registers at 523.2 to 527.7 ps.
+* The trim aimed that tap by the mean of its registers against the lanes'
+  mean at both corners. At FF the tap lay 17.6 ps early, so in the sixth
+  round it took a half step, which put it 8.6 ps late at SS, inside its
+  10 ps tolerance; the ``BUFx2`` branch came another 10 ps later. In
+  revision B the same registers lay at 513.6 ps, near the lanes, and at FF
+  in revision A they lay 8 ps from lane 0.
+* Lane 0 was aimed at the middle of the top's port registers that it
+  meets (candidate link and result link, 502.8 to 534.5 ps) with its mean
+  insertion. Its own registers spread over 15 ps (501.6 to 516.6 ps), and
+  ``u_candidate.start_q``, which ``pass_start`` feeds, lies at the early
+  end (503.2 ps). The pair was therefore 34.3 ps apart while the lane sat
+  4.7 ps before the middle that the trim aimed at.
+* The trim's view of a partition read its registers 4.2 ps later than flat
+  timing (lanes; prefix partition 0.3 ps): the insertion was measured at
+  a pin slew of 30 ps, where the top drives the lanes' ``clk`` pins at
+  20.5 ps and the prefix partition's at 34.2 ps (SS); the insertion
+  changes by 0.178 ps (lane) and 0.169 ps (prefix) for each ps of slew, and
+  about 2.5 ps of the difference remains without the correction.
+
+Per lane, the pairs of flat timing at SS spanned 41.6 ps (lane 0), 38.8,
+41.7 and 46.7 ps: centred, each would meet 30 ps.
+
+Changes
+~~~~~~~
+
+* ``flow/insertion.tcl`` writes, for every port of a partition and each
+  corner, the earliest and latest clock arrival of the partition's
+  registers behind it, and the insertion's change for each ps of slew at
+  the ``clk`` pin (from a second measurement 10 ps faster).
+* ``flow/trim_top.tcl`` forms the pairs as flat timing does: each register
+  of the top through each partition pin, the partition's register at its
+  ``clk`` pin's arrival (corrected for the slew there) plus the pin's
+  earliest and latest register, the prefix partition beside its 20 ps
+  lead. The partitions' taps and the taps of the top's registers that face
+  them are solved together: each in turn takes the choice that brings its
+  own worst pair at SS nearest its offset, the others held, until none
+  changes; the choices are then made on the layout at once.
+* A delay step (``BUFx24``) may change flavour: in RVT it is 9.6 ps later
+  at SS (4.5 ps at FF), in SLVT 5.5 ps earlier (2.2 ps), with the same
+  outline, pins and wires. The solve takes at most one structural change
+  a round (a step off, a ``BUFx2`` or a half step on) and up to three
+  flavour moves.
+* Each partition's mean arrival is held under the plan's bound (the stated
+  arrival plus 10%, ``flow/rau.tcl``) less 2 ps.
+
+Trials
+~~~~~~
+
+Each on the partitions of the clean build at ``1f4fe43``, the top from the
+same routed layout (identical to the build's, stage by stage), flat timing
+in mode func at SS and FF:
+
+=====================================================  ==========  ==========  ==================================
+trial                                                  A at SS     B at SS     other items
+=====================================================  ==========  ==========  ==================================
+clean build at 1f4fe43                                 -34.3 ps    -23.6 ps    --
+pairs, partitions first, then interface taps           -27.5 ps    -33.5 ps    B lanes 532.8 ps against 528 (SS)
+pairs, interface taps first, then partitions           -33.1 ps    -25.3 ps    --
+solved together                                        -21.7 ps    -23.8 ps    B lane 1 333.4 ps against 330 (FF)
+solved together, arrival bound less 1 ps, one change   -25.7 ps    -23.0 ps    B lane 1 329.6 ps (FF)
+solved together, arrival bound less 2 ps (committed)   -21.7 ps    -25.2 ps    22 of 22, both modes
+=====================================================  ==========  ==========  ==================================
+
+Trimmed one after the other on the layout, the two kinds of group chased
+each other. Partitions first, the lanes of revision B followed the
+interface registers, which the port rounds leave up to 73 ps late, and
+their mean arrival ended over the plan's bound. Interface taps first, the
+key broadcast's west stage (a tap between the prefix partition and lanes
+0 and 1) followed the lanes before these moved and ended 30 ps from them.
+Solved together with structural changes of up to six cells, one lane of
+revision B moved 31 ps where 10 ps were expected, since the new cells'
+wires differ from the old; flavour moves keep every wire and moved as
+expected.
+
+Committed trial, sign-off ``--only slack`` of both tops and ``make
+clock-groups`` on those runs:
+
+================================  ============  =============  =============  ============
+top                               A, 1f4fe43    A, trial       B, 1f4fe43     B, trial
+================================  ============  =============  =============  ============
+flat pair skew beside offset, SS  -34.3 ps      -21.7 ps       -23.6 ps       -25.2 ps
+flat timing items                 21 of 22      22 of 22       21 of 22       22 of 22
+port registers from mean, SS      18.4 ps       18.2 ps        19.2 ps        19.4 ps
+port registers, TT / FF           21.5 / 27.2   21.4 / 26.8    23.0 / 29.6    22.5 / 29.1
+sign-off setup / hold             +10.8 / +5.2  +12.3 / +15.7  +15.6 / +16.1  +17.7 / +1.6
+hold cells                        6,553         7,065          4,813          4,654
+================================  ============  =============  =============  ============
+
+The worst pairs of the trial at SS: revision A ``cap_return_q[1]`` into
+the prefix partition's sequencer (-21.7 ps); revision B the candidate
+buffer's ``g_chunk[0].word[23]`` into lane 1's link register (-25.2 ps).
+The lanes' mean arrival at FF in revision B is 323.0 to 328.3 ps against
+the bound of 330 ps. Revision B's worst hold at sign-off, +1.6 ps at FF,
+is a scan path from the candidate buffer into ``u_core_reset.released``
+through two hold buffers, which the router read at 16.8 ps or more (its
+routed hold margin is 17 ps). The hold cells of revision A rose by 512.
+
+Clock arrival of the registers that face each partition, from the mean of
+the top's registers in ps, first/last/mean at SS, TT and FF, clean build at
+``1f4fe43`` and trial:
+
+========  ==================================  ==================================  ==================================
+group     SS                                  TT                                  FF
+========  ==================================  ==================================  ==================================
+A lane 0  -19.1/+15.9/-6.1, -18.0/+7.2/-6.8   -10.7/+13.7/-1.6, -10.2/+16.8/-1.5  -9.3/+16.7/+1.4, -8.9/+26.8/+2.6
+A lane 1  -19.1/+17.0/-5.7, -18.0/+8.4/-6.5   -10.7/+14.8/-1.5, -10.2/+16.8/-1.5  -9.3/+16.7/+1.3, -8.9/+26.8/+2.4
+A lane 2  -17.4/+16.6/-1.9, -17.2/+15.0/-2.6  -10.7/+18.0/+0.3, -10.2/+29.0/-0.4  -9.3/+25.6/+1.8, -8.9/+35.8/+1.2
+A lane 3  -24.4/+16.6/-2.2, -18.0/+15.0/-2.5  -10.7/+18.0/+0.4, -10.2/+29.0/+0.1  -9.3/+25.6/+2.1, -8.9/+35.8/+1.9
+A prefix  -19.1/+17.0/-3.9, -18.0/+15.0/-7.2  -5.5/+18.0/+2.4, -7.5/+29.0/+0.5    +1.6/+25.6/+6.2, -4.5/+35.8/+5.9
+B lane 0  -19.1/+4.3/-10.8, -18.9/+8.6/-5.5   -19.1/+14.6/-5.1, -18.6/+26.6/-0.5  -18.8/+21.7/-1.8, -19.4/+36.1/+2.7
+B lane 1  -19.1/+4.3/-10.7, -18.9/+11.8/-5.4  -19.1/+14.6/-5.1, -18.6/+26.6/-0.4  -18.8/+21.7/-1.8, -19.4/+36.1/+2.8
+B lane 2  -19.1/+4.3/-9.9, -18.9/+9.0/-7.3    -19.1/+14.4/-6.7, -18.6/+23.1/-4.3  -18.8/+20.2/-4.7, -19.4/+30.2/-1.8
+B lane 3  -19.1/+4.3/-10.3, -18.9/+8.2/-7.9   -19.1/+14.4/-6.8, -18.6/+23.1/-4.4  -18.8/+20.2/-4.5, -19.4/+30.2/-1.9
+B prefix  -16.5/+2.3/-11.2, -15.4/+11.8/-9.8  -10.8/+14.6/-6.0, -13.9/+26.6/-6.0  -9.7/+20.6/-3.0, -14.0/+36.1/-3.8
+========  ==================================  ==================================  ==================================
+
+The groups that face lanes 0 and 1 in revision A narrowed at SS from 35.0
+and 36.2 ps to 25.3 and 26.4 ps; the others stayed near 30 ps, and at FF
+they widened (revision B's latest register facing lanes 0 and 1, +36.1
+ps), since a step in RVT adds 9.6 ps at SS but only 4.5 ps at FF. Flat
+timing judges the pairs at SS; at FF the worst pair is +41.1 ps (A) and
++41.0 ps (B), the prefix partition's west key broadcast into the west
+stage, reported, not judged. The pass grant's registers stay on one tap
+for all four lanes: placing them beside each lane's ports was not tried.
+
