@@ -13,8 +13,10 @@ parser.add_argument("--value", default="rtl/lane/rau_lane_value.sv", help="value
 args = parser.parse_args()
 
 root = pathlib.Path.cwd()
-frozen = pathlib.Path(args.frozen)
-work = pathlib.Path(args.work)
+# absolute, since the proofs run inside the work folder and the model's
+# file list must name the sources from there too
+frozen = pathlib.Path(args.frozen).resolve()
+work = pathlib.Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 
 LANE_DIRS = ["rtl/common", "rtl/lane"]
