@@ -133,11 +133,11 @@ reference register's early arrival, and where the routes are repaired the
 raise of the minimum delay stops at the repair's hold margin, so that a
 timer that takes the reference register's late arrival for an output's
 hold, as the router does, also reads no output below zero with the
-hand-off files. On the clean build at 1f4fe43 the router's worst hold
-with them at the fast corner was +5.69 ps at the top of revision A and
-+16.98 ps in revision B (run record "Flow timing against sign-off"); at
-51edb5b, with the whole difference raised, it read -0.44 ps in revision
-B.
+hand-off files. On the release build at 4e5a780 the router's worst hold
+with them was +17.08 ps at the top of revision A (fast corner) and
++1.92 ps in revision B (slow corner; run record "Flow timing against
+sign-off"); at 51edb5b, with the whole difference raised, it read
+-0.44 ps in revision B.
 
 Pins
 ----

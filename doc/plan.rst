@@ -178,13 +178,14 @@ Sizing parameter
   19,000 in the prefix partition and 9,000 of the top's own). The design
   measures its placed total against that figure as built, with every
   function in place and no cell added for size. The final layouts of
-  revision A hold 192,900 placed cells (four lanes of 39,553, 8,419 in the
-  prefix partition, 26,269 in the top), 1.51 times the estimate, and those
-  of revision B 192,119. Release 1.0 (``a7d121c``) held 203,983 and
-  202,650, and the candidate at ``51edb5b`` 191,195 and 189,872.
+  release 1.1 (``4e5a780``) hold 193,613 placed cells in revision A (four
+  lanes of 39,553, 8,419 in the prefix partition, 26,982 in the top), 1.51
+  times the estimate, and 191,956 in revision B. Release 1.0 (``a7d121c``)
+  held 203,983 and 202,650, and the candidate at ``51edb5b`` 191,195 and
+  189,872.
 
   Placed cells exclude fill, tap cells and macros. The table counts them by
-  kind on the final layouts of the clean build at ``1f4fe43``, which the
+  kind on the final layouts of the clean build at ``4e5a780``, which the
   levels' whole sign-off runs read, from ``make cell-account``. That target
   lists each stage's database (placement, clock tree, global route,
   detailed route, final; the top's final stage follows its clock trim) and
@@ -200,15 +201,15 @@ Sizing parameter
   clock gates                         36         13         13         285         280
   logic restructured by repair        1,201      38         28         286         201
   tie cells                           10         0          0          9           9
-  clock tree buffers and inverters    449        137        135        547         511
+  clock tree buffers and inverters    449        137        135        543         507
   port buffers                        192        640        639        1,368       1,371
-  repeaters, slew and length repair   1          1          20         1,002       1,290
-  repeaters, setup repair             1,315      359        740        6,198       5,977
-  hold cells                          1,115      414        953        6,553       4,813
-  placed                              39,553     8,419      9,345      26,269      24,562
+  repeaters, slew and length repair   1          1          20         1,003       1,290
+  repeaters, setup repair             1,315      359        740        6,402       5,977
+  hold cells                          1,115      414        953        7,065       4,654
+  placed                              39,553     8,419      9,345      26,982      24,399
   synthesized netlist                 36,454     6,886      6,886      10,390      10,390
   tap cells                           1,916      2,688      2,538      10,295      9,819
-  fill cells                          178,134    28,475     24,509     2,340,435   2,135,809
+  fill cells                          178,134    28,475     24,509     2,337,394   2,136,156
   ==================================  =========  =========  =========  ==========  ==========
 
   The top's clock gates include the copies that its clock tree step makes
@@ -216,18 +217,17 @@ Sizing parameter
   replaces synthesized gates that the repair removes (293 at the top of
   revision A).
 
-  The top of revision A grows by 15,879 cells from its synthesized
-  netlist. Hold repair adds 6,553 of them: 4 at the clock tree stage,
-  3,847 on the global routes and 2,702 on the routed wires; the clock
-  trim's repair kept none. Setup repair adds 8,449 repeaters at placement
-  and 1,607 at the clock tree stage, removes 3,859 of them and adds one in
-  the trim, which leaves 6,198. Port buffers add 1,368, slew and length
-  repair 1,002, the clock tree 547 buffers and 211 gate copies, and tie
-  cells 7, while 286 restructured gates stand in place of 293 synthesized
-  ones.
+  The top of revision A grows by 16,592 cells from its synthesized
+  netlist. Hold repair adds 7,065 of them: 4 at the clock tree stage,
+  3,847 on the global routes, 2,702 on the routed wires and 512 in the
+  clock trim's repair. Setup repair adds 8,449 repeaters at placement and
+  1,607 at the clock tree stage, removes 3,859 of them and adds 205 in the
+  trim, which leaves 6,402. Port buffers add 1,368, slew and length repair
+  1,003, the clock tree 543 buffers and 211 gate copies, and tie cells 7,
+  while 286 restructured gates stand in place of 293 synthesized ones.
 
-  Against release 1.0 the top holds 2,579 fewer hold cells. The scan
-  chains, ordered on the clock tree, hold 1,162 of them (3,387 before), and
+  Against release 1.0 the top holds 2,067 fewer hold cells. The scan
+  chains, ordered on the clock tree, hold 1,261 of them (3,387 before), and
   the partitions 148 (lane) and 42 (prefix A) on their chains (2,384 and
   366 before). What remains at the top pads the feature bus and candidate
   inputs, whose minimum delay counts from the mean arrival with no credit

@@ -211,6 +211,27 @@ and ``corner`` 0.5 s. The build takes about 80 s with four jobs. The workload ti
 four products, which is 32,938 cycles when scaled to eight against the
 35,000-cycle bound.
 
+Equivalence of the lane's RTL
+-----------------------------
+
+``make equiv-rtl-rau_lane`` proves the lane's RTL equal to that of commit
+``e02f1ae``, from before the sum unit had clock gates of its own, in the
+row stream that the prefix partition sends: the gated stages compute the
+frozen unit's next values, and the rest of the lane is unchanged, by
+induction over the stages and the stream (``tools/README.rst``). It last
+ran on 2026-12-26 at commit ``33b2cde``, whose RTL is that of release 1.1
+(``4e5a780``), in 8 min 57 s beside the release runs: ``value.sby prove``,
+``value.sby cover`` and ``lane.sby`` each ended ``DONE (PASS, rc=0)``, 579
+register bits of the gated unit matched to their frozen partners, and the
+lane proof ended in a successful k-induction. At ``4e5a780`` itself the
+target stopped in its model step, whose file list named the generated
+sources relative to the checkout; ``33b2cde`` passes them as absolute
+paths.
+
+``make ci`` does not run it: it reads the frozen RTL with ``git archive``,
+which a checkout without the project's history cannot do, and it needs
+SymbiYosys with Yices and Z3, which the CI script does not install.
+
 Mutant survivors
 ----------------
 

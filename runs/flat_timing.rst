@@ -240,3 +240,32 @@ hold cells                   6,583                   7,732
 ===========================  ======================  ======================
 
 Both are open (``signoff/pending``).
+
+Release 1.1, clean build at 4e5a780
+-----------------------------------
+
+Both items above were taken up in release 1.1: the clean build at
+``1f4fe43`` met revision B's pair skew (-23.6 ps) and missed revision A's
+(-34.3 ps, the pass grant into lane 0), and the trim on the pairs that
+flat timing forms (run record "Top clock arrival by register group",
+second attempt) closed it. ``make flat-timing`` of the release build's
+``make signoff`` passed 22 of 22 items:
+
+========================  =============  =============
+item                      A              B
+========================  =============  =============
+pair skew beside offset   -21.7 ps (SS)  -25.2 ps (SS)
+worst pair at FF (info)   +41.1 ps       +41.0 ps
+setup, func, slow         +28.5 ps       +22.7 ps
+hold, func, slow          +25.9 ps       +1.9 ps
+setup, func, fast         +388.0 ps      +399.3 ps
+hold, func, fast          +9.6 ps        +3.5 ps
+lanes' mean arrival, SS   517.1-520.4    510.8-521.5
+lanes' mean arrival, FF   325.2-332.5    323.0-328.3
+========================  =============  =============
+
+Revision B's hold at SS (+1.9 ps) is a scan path inside the top, from the
+feature bus's ``valid_stage2`` into a data register of the same stage,
+whose clocks arrive 99 ps apart (467.4 and 566.7 ps, with 41.2 ps of
+common path credit); both modes read it alike. Revision B's lanes stay under the fast corner's bound of
+330 ps, which the trim now holds them to less 2 ps.

@@ -316,6 +316,14 @@ rau             +5.69 ps    +16.98 ps
 The top of revision A is the thinnest. Sign-off's hold figures of the same
 layouts are those of the whole runs (README).
 
+On the release build at ``4e5a780`` (partitions unchanged, tops trimmed on
+the pairs that flat timing forms), ``make handoff`` again wrote the 36
+files within 0.1 ps of the writing sessions. The router's worst hold with
+the hand-off files: top A +17.08 ps (FF; +38.04 ps at SS), top B +1.92 ps
+(SS) and +2.41 ps (FF); the partitions' figures are those above. Revision
+B's top is now the thinnest, as in sign-off (+1.6 ps at FF, a scan path
+into ``u_core_reset.released``).
+
 Not checked
 -----------
 

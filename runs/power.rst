@@ -398,3 +398,41 @@ revision A (0.047 mW): its power recovery at global route sized cells down
 own power rose: they hold more delay steps and trim buffers, which bring
 the port registers to sign-off's mean arrival (run record "Top clock
 arrival by register group"). The top's delay steps stay ``BUFx24``.
+
+Release 1.1, clean build at 4e5a780
+-----------------------------------
+
+The release build: the flow of ``1f4fe43`` with the top's clock trimmed on
+the pairs that flat timing forms (run record "Top clock arrival by register
+group", second attempt). The partitions are the same layouts as at
+``1f4fe43``; the tops changed. Whole sign-off runs of the clean checkout at
+``4e5a780`` (all five SIGNOFF PASS), table of ``make power-groups``:
+
+================================  ======  ========  ========  =====  =====  =======  =======
+group (mW)                        lane    prefix A  prefix B  top A  top B  block A  block B
+================================  ======  ========  ========  =====  =====  =======  =======
+clock tree                         2.775     1.231     1.181  5.213  4.699   17.546   16.982
+   clock gates                     0.049     0.033     0.025  0.050  0.050    0.280    0.271
+   tree buffers and inverters      2.726     1.198     1.156  2.244  2.194   14.347   14.255
+   delay steps and trim buffers        0         0         0  2.920  2.455    2.920    2.455
+registers                          8.859     2.364     2.349  2.152  2.111   39.951   39.895
+   scan flip-flops                 8.859     2.364     2.349  2.143  2.102   39.942   39.885
+   other flip-flops and latches        0         0         0  0.010  0.010    0.010    0.010
+combinational                      5.244     0.730     0.753  1.248  1.178   22.955   22.908
+   logic                           4.753     0.462     0.446  0.203  0.129   19.676   19.585
+   repeaters                       0.445     0.262     0.299  0.849  0.992    2.893    3.072
+   hold cells                      0.046     0.005     0.008  0.197  0.058    0.387    0.251
+SRAMs, Liberty                     9.047    24.148    24.152      0      0   60.337   60.341
+SRAMs, specification's allowance  12.000    48.000    48.000      0      0   96.000   96.000
+leakage, all cells                 0.412     1.034     1.034  0.034  0.027    2.714    2.707
+   of which SRAMs                  0.387     1.031     1.031      0      0    2.578    2.578
+total                             38.337    77.507    77.469  8.648  8.015  239.503  238.834
+================================  ======  ========  ========  =====  =====  =======  =======
+
+Against ``1f4fe43`` the tops' delay steps and trim buffers take 0.163 mW
+more in revision A and 0.101 mW more in revision B: the trim left more
+``BUFx24`` delay steps in place (142 against 134 in A, 119 against 113 in
+B), fewer small buffers and half steps (45 against 57, 36 against 46), and
+24 steps (A) and 14 (B) in RVT or SLVT (final layouts of both builds). The block stays under release
+1.0's by 3.164 mW (A) and 2.894 mW (B). The partitions' figures are those
+of ``1f4fe43``, including prefix A's thin 0.047 mW under release 1.0.

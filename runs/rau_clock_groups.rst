@@ -304,3 +304,31 @@ timing judges the pairs at SS; at FF the worst pair is +41.1 ps (A) and
 stage, reported, not judged. The pass grant's registers stay on one tap
 for all four lanes: placing them beside each lane's ports was not tried.
 
+
+Clean build at 4e5a780
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release build: ``make signoff`` from a clean checkout at ``4e5a780``
+(the committed trim) exited 0, and its ``make flat-timing`` passed 22 of
+22 items. Every stage of both tops is the trial's layout (the databases
+are identical from the clock tree stage on), so its figures are those
+above::
+
+  PASS  skew/a/slow    1561 pairs (309 with a port or another clock left out), skew -41.7 to 41.2, worst beside the offset -21.7
+  PASS  skew/b/slow    1561 pairs (309 with a port or another clock left out), skew -38.6 to 35.6, worst beside the offset -25.2
+  PASS  arrival/b/fast each level within 10% of 300 ps
+
+``make clock-groups`` on its whole runs: port registers within 30 ps of
+their mean at every corner, worst 26.8 ps (A) and 29.1 ps (B).
+
+Margins that the release spends, with their figures in this build:
+
+* top B hold +1.6 ps at FF (sign-off), a scan path from the candidate
+  buffer into ``u_core_reset.released`` through two hold buffers;
+* top B port registers 29.1 ps from their mean at FF, against 30 ps;
+* revision B's lane 0 at 328.3 ps mean arrival at FF, against the flat
+  bound of 330 ps;
+* the worst pair at FF, which flat timing reports and does not judge:
+  +41.1 ps (A) and +41.0 ps (B).
+
+Top A's hold, +5.2 ps at ``1f4fe43``, is +15.7 ps here.
