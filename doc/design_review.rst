@@ -12,7 +12,7 @@ Plan review
 ====  ============================================  ========  =====================================================  =================================
 id    failing case                                  severity  fix                                                    covered by
 ====  ============================================  ========  =====================================================  =================================
-O1    results of short passes come faster than     serious   capture credit per lane: the self slot of a pass       bench ``jagged``, ``short``
+O1    results of short passes come faster than      serious   capture credit per lane: the self slot of a pass       bench ``jagged``, ``short``
       the links and the port drain them; a                    waits for every lane's credit, so a full output
       stalled output loses results                            stalls the schedule
 O2    pass g+1 overwrites o and l of pass g         minor     normalizer captures o and l into its own registers     bench ``short``
@@ -36,7 +36,7 @@ L5    a gated register misses its reset             serious   clock gate enables
 L6    offset write during a tile                    minor     ERROR while busy                                       bench ``ahb``
 L7    reset synchronizers cannot be scanned; kit    minor     synchronizer flops listed as the only non-scan flops;  scan flush test, non-scan count
       bars scan flops and clock gates                         synthesis frees SDF and ICG cells
-B1    prefix at 38% utilization with wide columns   serious   logic columns sized from the target                     utilization script on both
+B1    prefix at 38% utilization with wide columns   serious   logic columns sized from the target                    utilization script on both
                                                                                                                      revisions
 B2    hold buffers on SRAM inputs missing from      minor     counted in the estimates; outlines from routed area    hold at FF at each level
       the area budget
@@ -62,10 +62,11 @@ R2    ``hresetn`` during START clears the           serious   offset words not r
 R3    asynchronous reset assertion reaches ready    serious   every reset synchronized on both edges and             bench ``rst_core``; timing of
       and valid outputs between clock edges                   registered; partitions take it as a timed signal       the reset paths
 R4    port budgets leave out the insertion delay    serious   budgets count from the mean clock arrival (plan,       top sign-off slack and clocks;
-      of port registers and hold padding at                   section Budgets); port and input-capture registers     port skew open against the
-      inputs                                                  on taps of their own, inputs 25 ps late                plan's 30 ps: 32.5 ps (A) in
-                                                                                                                     release 1.0, 39.2 (A) and
-                                                                                                                     34.6 ps (B) at 51edb5b
+      of port registers and hold padding at                   section Budgets); port and input-capture registers     port skew against the plan's
+      inputs                                                  on taps of their own, inputs 25 ps late                30 ps: 32.5 ps (A) in release
+                                                                                                                     1.0, 39.2 (A) and 34.6 ps (B)
+                                                                                                                     at 51edb5b, met in release
+                                                                                                                     1.1: 26.8 (A), 29.1 ps (B)
 R5    AHB write in the first cycle after            serious   wait state until the slave's internal reset ends       bench ``rst_fabric``
       ``hresetn`` is answered OKAY and lost
 R6    feature bus flit or credit lost when blocks   serious   4-cycle quiet time after ``fb_rst_n``, stated in the   bench ``fbus``
