@@ -34,14 +34,14 @@ and driven from the tree two levels above the leaf buffer that stands
 nearest. The SRAMs are clocked a little ahead of their registers, the tree's
 own nets keep their loads, and the SRAM inputs need no hold buffers.
 
-======================================  ==========  ==========  ==========
-clock tree stage, prefix A              leaf net    shared net  own buffer
-======================================  ==========  ==========  ==========
-hold slack, fast corner (ps)            -11.9       -79.0       +15.0
-hold slack, slow corner (ps)            +0.3        -67.2       +43.8
-hold buffers                            1,858 (cap) 1,871 (cap) 1,507
-setup slack, slow corner (ps)           +1.2        +1.4        +4.5
-======================================  ==========  ==========  ==========
+=============================  ===========  ===========  ==========
+clock tree stage, prefix A     leaf net     shared net   own buffer
+=============================  ===========  ===========  ==========
+hold slack, fast corner (ps)   -11.9        -79.0        +15.0
+hold slack, slow corner (ps)   +0.3         -67.2        +43.8
+hold buffers                   1,858 (cap)  1,871 (cap)  1,507
+setup slack, slow corner (ps)  +1.2         +1.4         +4.5
+=============================  ===========  ===========  ==========
 
 The remaining hold buffers sat on the fill port and the offset table, whose
 registers are clocked 15 to 45 ps after the mean arrival that the input
