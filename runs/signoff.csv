@@ -3,38 +3,38 @@ rau-a,bench_lane_products,4
 rau-a,bench_tile_cycles,65876
 rau-a,bench_tile_end_ns,59951.1
 rau-a,bench_tile_start_ns,1189.7
-rau-a,cell_area_um2,3929.37
+rau-a,cell_area_um2,4017.83
 rau-a,core_area_um2,156921
 rau-a,die_area_um2,158917
 rau-a,excepted_endpoints,756
 rau-a,exceptions,16
-rau-a,hold_slack_ns,0.00516
+rau-a,hold_slack_ns,0.015683
 rau-a,max_delays_ns,0.8928
 rau-a,period_ns,0.8928
-rau-a,power_mw,239.326
-rau-a,setup_slack_ns,0.010825
+rau-a,power_mw,239.503
+rau-a,setup_slack_ns,0.012277
 rau-a,synth_cells,10390
 rau-a,tile_cycles_per_8_products,32938
 rau-a,timed_endpoints,21527
-rau-a,wire_length_um,682648
+rau-a,wire_length_um,684257
 rau-b,bench_lane_products,4
 rau-b,bench_tile_cycles,65876
 rau-b,bench_tile_end_ns,59951.1
 rau-b,bench_tile_start_ns,1189.7
-rau-b,cell_area_um2,3563.06
+rau-b,cell_area_um2,3552.68
 rau-b,core_area_um2,150524
 rau-b,die_area_um2,152500
 rau-b,excepted_endpoints,756
 rau-b,exceptions,16
-rau-b,hold_slack_ns,0.016129
+rau-b,hold_slack_ns,0.001567
 rau-b,max_delays_ns,0.8928
 rau-b,period_ns,0.8928
-rau-b,power_mw,238.733
-rau-b,setup_slack_ns,0.015559
+rau-b,power_mw,238.834
+rau-b,setup_slack_ns,0.017719
 rau-b,synth_cells,10390
 rau-b,tile_cycles_per_8_products,32938
 rau-b,timed_endpoints,21527
-rau-b,wire_length_um,673790
+rau-b,wire_length_um,673769
 rau_lane,bench_lane_products,4
 rau_lane,bench_tile_cycles,65876
 rau_lane,bench_tile_end_ns,59951.1

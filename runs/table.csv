@@ -211,3 +211,25 @@ global_route,33.4,187.5,0.0,0.0,11.0,6.7,0,-,3410.3,rau,b,1f4fe43
 detail_route,19.3,180.5,0.0,0.0,40.2,16.2,0,0,3551.4,rau,b,1f4fe43
 trim,13.5,197.4,0.0,0.0,37.8,17.0,0,0,3563.1,rau,b,1f4fe43
 final,13.5,197.4,0.0,0.0,37.8,17.0,0,0,3563.1,rau,b,1f4fe43
+cts,21.3,159.5,0.0,0.0,-26.2,-26.6,-,-,6431.8,rau_lane,a,4e5a780
+global_route,21.7,162.7,0.0,0.0,25.3,9.1,0,-,6517.4,rau_lane,a,4e5a780
+detail_route,28.5,162.9,0.0,0.0,24.4,7.5,-,0,6517.4,rau_lane,a,4e5a780
+final,28.5,162.9,0.0,0.0,24.4,7.5,-,0,6517.4,rau_lane,a,4e5a780
+cts,31.2,144.8,0.0,0.0,17.8,-5.8,-,-,1398.8,rau_prefix,a,4e5a780
+global_route,30.6,147.6,0.0,0.0,40.2,12.3,0,-,1440.6,rau_prefix,a,4e5a780
+detail_route,44.6,160.5,0.0,0.0,31.8,7.3,-,0,1440.6,rau_prefix,a,4e5a780
+final,44.6,160.5,0.0,0.0,31.8,7.3,-,0,1440.6,rau_prefix,a,4e5a780
+cts,41.2,166.4,0.0,0.0,4.2,-12.8,-,-,1414.6,rau_prefix,b,4e5a780
+global_route,28.2,151.6,0.0,0.0,29.2,4.1,11,-,1490.0,rau_prefix,b,4e5a780
+detail_route,49.7,167.4,0.0,0.0,37.5,14.3,-,0,1501.9,rau_prefix,b,4e5a780
+final,49.7,167.4,0.0,0.0,37.5,14.3,-,0,1501.9,rau_prefix,b,4e5a780
+cts,48.9,175.8,0.0,0.0,-46.9,-30.1,-,-,2980.7,rau,a,4e5a780
+global_route,24.3,192.1,0.0,0.0,22.6,5.8,0,-,3714.4,rau,a,4e5a780
+detail_route,19.8,179.8,0.0,0.0,41.1,17.1,0,0,3931.1,rau,a,4e5a780
+trim,11.8,194.3,0.0,0.0,38.0,17.1,0,0,4017.8,rau,a,4e5a780
+final,11.8,194.3,0.0,0.0,38.0,17.1,0,0,4017.8,rau,a,4e5a780
+cts,43.1,191.0,0.0,0.0,-54.4,-35.0,-,-,2941.3,rau,b,4e5a780
+global_route,33.4,187.5,0.0,0.0,11.0,6.7,0,-,3410.3,rau,b,4e5a780
+detail_route,19.3,180.5,0.0,0.0,40.2,16.2,0,0,3551.4,rau,b,4e5a780
+trim,12.6,197.7,0.0,0.0,1.9,2.5,0,0,3552.7,rau,b,4e5a780
+final,12.6,197.7,0.0,0.0,1.9,2.5,0,0,3552.7,rau,b,4e5a780
