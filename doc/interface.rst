@@ -65,16 +65,21 @@ with no wait state unless stated. A write to ``CTRL`` takes one wait state,
 because its response depends on its write data. An ERROR response takes two
 cycles, as AHB-Lite requires.
 
-=========  ==============  ======  ===========================================================
-address    name            access  fields
-=========  ==============  ======  ===========================================================
-``0x000``  ``ID``          RO      31:16 ``0x5241``, 15:8 revision ``0x01``, 7:0 ``P``
-``0x004``  ``CTRL``        WO      0 ``START``: writing 1 starts a tile; reads 0
-``0x008``  ``STATUS``      RO      0 ``BUSY``, 1 ``DONE``, 2 ``CORE_RESET``
-``0x040``  ``OFFSET0``     RW      9:0 window start of user 0
-...        ...             ...     ...
-``0x080``  ``OFFSET16``    RW      9:0 end of user 15's window; ``0x040 + 4u`` for ``OFFSETu``
-=========  ==============  ======  ===========================================================
+=========  ===============  ======  ===========================================================
+address    name             access  fields
+=========  ===============  ======  ===========================================================
+``0x000``  ``ID``           RO      31:16 ``0x5241``, 15:8 revision ``0x02``, 7:0 ``P``
+``0x004``  ``CTRL``         WO      0 ``START``: writing 1 starts a tile; reads 0
+``0x008``  ``STATUS``       RO      0 ``BUSY``, 1 ``DONE``, 2 ``CORE_RESET``
+``0x00C``  ``TILE_CYCLES``  RO      31:0 ``clk`` cycles of the last tile that set ``DONE``
+``0x040``  ``OFFSET0``      RW      9:0 window start of user 0
+...        ...              ...     ...
+``0x080``  ``OFFSET16``     RW      9:0 end of user 15's window; ``0x040 + 4u`` for ``OFFSETu``
+=========  ===============  ======  ===========================================================
+
+This is the register map of release 1.2. Release 1.1 has ``ID`` bits 15:8 =
+``0x01`` and no register at ``0x00C``, where every access answers ERROR as at
+any unmapped address. Software tells the two maps apart by ``ID`` bits 15:8.
 
 ``BUSY`` is set by the write of ``START`` and cleared when the tile's last
 result beat has been accepted, or when the core is reset. ``DONE`` is set when
@@ -84,6 +89,27 @@ A write of ``START`` is answered from ``BUSY`` and ``CORE_RESET`` as a read of
 ``STATUS`` in the same cycle would show them.
 The offset words are not cleared by any reset. Their value after power-up is
 undefined, and software writes all 17 before the first tile.
+
+``TILE_CYCLES`` gives the length of a tile in ``clk`` cycles, counted
+between two edges:
+
+- The start edge is the ``clk`` edge at which the offset table is copied into
+  the core domain. ``cand_ready`` rises at this edge, so the tile's first
+  candidate beat can move at the next one.
+- The end edge is the ``clk`` edge at which the tile's final result beat
+  (``res_last`` = 1) moves.
+
+The count is the number of edges after the start edge up to and including
+the end edge. It stops at ``0xFFFFFFFF``. A tile of one candidate ends at
+that candidate's second result beat. At ``P`` = 4, one candidate of a user
+with no rows, whose first beat waits on the port before ``START``, with
+``res_ready`` held high, gives 137.
+
+``TILE_CYCLES`` is loaded at the same ``hclk`` edge as ``DONE`` is set. From
+the first read of ``STATUS`` that shows ``DONE`` = 1, ``TILE_CYCLES`` holds
+that tile's count, until the next tile sets ``DONE``. While a tile runs, and
+after a tile that ended without ``DONE``, it holds the count of the last tile
+that set ``DONE``, or 0 if none has since ``hresetn``.
 
 Access outcomes
   =======================================================  ===========================================
@@ -96,7 +122,7 @@ Access outcomes
   write of ``START`` = 1, ``BUSY`` = 1                     ERROR, no effect
   write of ``START`` = 1, ``CORE_RESET`` = 1                ERROR, no effect
   write of 0 to ``CTRL``                                   OKAY, no effect
-  write to ``ID`` or ``STATUS``                            ERROR, no effect
+  write to ``ID``, ``STATUS`` or ``TILE_CYCLES``           ERROR, no effect
   unmapped address, ``ahb_size`` other than word,          ERROR, no effect
   address not word-aligned
   IDLE or BUSY transfer                                    OKAY, no effect
@@ -156,15 +182,29 @@ and modes.
   ``cand_ready`` and ``res_valid`` are low, and they stay low until the
   fourth ``clk`` edge after ``rst_n`` rises. A beat that moved before then
   belongs to the aborted tile and is lost. A running tile ends without
-  ``DONE``.
+  ``DONE``, and ``TILE_CYCLES`` keeps its value.
+- ``rst_n`` does not clear the count of a tile that has ended. If ``rst_n``
+  falls after the first ``clk`` edge that follows a tile's end edge, ``DONE``
+  is still set, with that tile's count. This holds at the clock frequencies
+  of this manual, since the core's done signal then lasts longer than an
+  ``hclk`` cycle. If ``rst_n`` falls earlier, in the cycle that ends at the
+  end edge (the final beat then moves at the first edge of the reset) or in
+  the cycle after it, ``DONE`` is either set with the tile's count or stays 0,
+  and ``TILE_CYCLES`` then keeps its value. ``DONE`` = 1 never comes with
+  another tile's count or with a mix of two counts.
 - ``hresetn`` alone leaves a running tile to finish. A ``START`` whose copy
   request was open when ``hresetn`` fell either starts its tile or has no
-  effect, and ``BUSY`` tells which after the reset.
+  effect, and ``BUSY`` tells which after the reset. ``hresetn`` clears
+  ``DONE`` and ``TILE_CYCLES``. A running tile counts on through the reset,
+  and if it ends one ``hclk`` cycle or more after ``hresetn`` rises, it sets
+  ``DONE`` with its full count. A tile that ends while ``hresetn`` is low sets
+  neither, and one that ends in between may set both or neither.
 - ``fb_rst_n`` alone clears the two feature bus stages. ``fbe_valid`` and
   ``fbw_credit`` are low from the first ``clk`` edge after ``fb_rst_n`` falls,
   and the stages take flits and credits again from the fourth ``clk`` edge
   after it rises. Flits and credits that arrive while the stages are in reset
-  are dropped. ``rst_n`` and ``hresetn`` never touch the feature bus.
+  are dropped. ``rst_n`` and ``hresetn`` never touch the feature bus, and
+  ``fb_rst_n`` changes no register.
 
 Feature bus
 -----------

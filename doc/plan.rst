@@ -151,7 +151,9 @@ Throughput
   to the last result beat accepted, with the prefix already filled, the
   offset table written and ``res_ready`` held high. For 64 candidates of one
   user against 512 rows it is at most ``35,000 * 8/P``. The 1,024-cycle prefix
-  fill does not scale with ``P`` and is not counted.
+  fill does not scale with ``P`` and is not counted. The register
+  ``TILE_CYCLES`` counts from the copy of the offset table instead, so it
+  also holds the cycles before the first candidate beat.
 
 Sizing parameter
   ``P`` (``LANE_PRODUCTS`` in ``rau_pkg``) is the number of FP8 products a
@@ -559,13 +561,56 @@ Resets
   reset           minimum length                 what it alone does
   ==============  =============================  ============================================
   ``rst_n``       32 ``clk`` cycles and          clears the core, the partitions and any
-                  8 ``hclk`` cycles              tile; the registers keep their values, and
-                                                 START during it answers ERROR
+                  8 ``hclk`` cycles              tile, but not the count of a tile that has
+                                                 ended; the registers keep their values,
+                                                 ``TILE_CYCLES`` included, and START during
+                                                 it answers ERROR
   ``hresetn``     8 ``hclk`` cycles and          clears the AHB-Lite slave and its control
-                  8 ``clk`` cycles               state; the configuration words keep their
-                                                 values, and a running tile goes on
+                  8 ``clk`` cycles               state, ``DONE`` and ``TILE_CYCLES``; the
+                                                 configuration words keep their values, and
+                                                 a running tile goes on and is counted in full
   ``fb_rst_n``    8 ``clk`` cycles               clears the feature bus stages; nothing else
   ==============  =============================  ============================================
+
+Crossings
+  Every signal between ``clk`` and ``hclk`` crosses under one of these
+  schemes, and the top's sign-off configuration lists each one.
+
+  ==================  ============  ===================================================
+  signal              scheme        rule
+  ==================  ============  ===================================================
+  offset words        qualified     unchanged while the copy request is open; the
+                                    core's copy loads only at the start edge, after
+                                    the synchronized request
+  control levels      synchronizer  copy request and acknowledge, tile busy and done,
+                                    core reset released: levels held until the other
+                                    side has seen them, through a two-stage
+                                    ``rau_sync``
+  tile cycle count    qualified     held in the core from the end edge to the next
+                                    start edge; ``TILE_CYCLES`` loads only at the
+                                    done event
+  resets              reset         ``rst_n``, ``hresetn`` and ``fb_rst_n``: asserted
+                                    at once, released through the reset synchronizer
+                                    of their own clock
+  ==================  ============  ===================================================
+
+  The core counts a tile's cycles in a 32-bit register behind its own clock
+  gate, from the start edge to the end edge (interface manual, section
+  Registers), and then holds the count until the next start edge. The edge
+  that stops the count also raises the core's done level, which reaches
+  ``hclk`` through a two-stage synchronizer. ``TILE_CYCLES`` loads the count at
+  the done event, the ``hclk`` edge after the synchronized level first shows
+  the rise, which also sets ``DONE``. The count has then been still for at
+  least two ``hclk`` cycles. It cannot move before the done event, because the
+  next start needs a ``START``, which the slave refuses until the done event
+  or a core reset has cleared ``BUSY``, and a core reset (32 ``clk`` and 8
+  ``hclk`` cycles at least) lasts longer than the done event takes to arrive
+  (at most 4 ``hclk`` cycles). The counter has no reset, so that a core reset
+  in that window does not clear the count on its way. The core reset clears
+  the done level, so a reset that falls within a cycle of the end edge can
+  cut it below one ``hclk`` cycle, and ``DONE`` is then lost together with
+  the count. An assertion in the slave checks at every done event that the count
+  did not change at the two ``hclk`` edges before it.
 
 Modes
   ``func`` and ``shift``. Full scan with ``scan_en``, ``scan_mode``,
@@ -689,5 +734,6 @@ Repair margins
 Crossings and resets
   Paths between ``clk`` and ``hclk`` and from the three asynchronous resets
   are bounded to one core period (892.8 ps), clock latency left out, and have
-  no hold check. Each such path ends in a synchronizer or in a configuration
-  word that is read only after a synchronized request.
+  no hold check. Each such path ends in a synchronizer, in a configuration
+  word that is read only after a synchronized request, or in ``TILE_CYCLES``,
+  which loads only at the done event.
