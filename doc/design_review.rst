@@ -72,3 +72,37 @@ R5    AHB write in the first cycle after            serious   wait state until t
 R6    feature bus flit or credit lost when blocks   serious   4-cycle quiet time after ``fb_rst_n``, stated in the   bench ``fbus``
       leave reset a cycle apart                               integration notes and kept by the bench
 ====  ============================================  ========  =====================================================  =================================
+
+Register ``TILE_CYCLES``
+------------------------
+
+Release 1.2 adds the read-only register ``TILE_CYCLES`` and sets ``ID`` bits
+15:8 to ``0x02``. The rows below give the cases that the change must survive
+and the tests that cover them.
+
+====  ============================================  ========  =====================================================  =================================
+id    failing case                                  severity  fix                                                    covered by
+====  ============================================  ========  =====================================================  =================================
+E5    ``rst_n`` falls between a tile's final beat   serious   the core's count has no reset and is held until the    bench ``rst_core`` (``rst_n`` in
+      and ``DONE``: the core reset clears the                 next start edge, so ``DONE`` = 1 always comes with     each cycle from the one before
+      held count before the fabric side takes it,             its own tile's count; a reset within a cycle of the    the final beat to eight after
+      and ``DONE`` = 1 reads 0 or a mix of bits               end edge may lose ``DONE`` and the count together      it)
+T1    the count is a cycle off the edges that the   serious   cleared at the start edge (the offset table copy),     bench, every tile of every run
+      manual defines                                          one more at every later edge up to the final beat's    against its own edge count; unit
+                                                                                                                     bench ``run_tile_control``
+T2    a read right after the first ``DONE`` = 1     serious   ``TILE_CYCLES`` loads at the same ``hclk`` edge that   bench, ``STATUS`` then
+      shows the previous tile's count                         sets ``DONE``                                          ``TILE_CYCLES`` in consecutive
+                                                                                                                     cycles at every tile's end
+T3    a read while a tile runs shows a moving or    serious   the fabric register loads only at the done event;      bench, ``TILE_CYCLES`` before
+      partial count                                           the count crosses as held data (qualified)             each ``STATUS`` with ``DONE`` = 0,
+                                                                                                                     after ``START`` and in mid-tile;
+                                                                                                                     assertion in the slave
+T4    one reset alone changes ``TILE_CYCLES``       serious   only ``hresetn`` clears the fabric register; the       bench ``rst_core``,
+      against the manual                                      core count has no reset; ``fb_rst_n`` reaches only     ``rst_fabric``, ``fbus``: each
+                                                              the feature bus                                        reset in mid-tile, a read in the
+                                                                                                                     first ``hclk`` cycle after it
+T5    a write to ``TILE_CYCLES`` changes it or      minor     decoded as read-only, ERROR as for ``STATUS``          bench ``ahb``
+      answers OKAY
+T6    a very long tile wraps the count to a small   minor     the count stops at ``0xFFFFFFFF``                      unit bench ``run_tile_control``
+      value                                                                                                          (count forced near the top)
+====  ============================================  ========  =====================================================  =================================

@@ -88,6 +88,18 @@ AHB-Lite responses             the outcome of every access against the access-ou
                                cycle after ``hresetn``), and an ERROR in exactly two cycles, the
                                first with ``ahb_readyout`` low (also as assertions)
 fabric reset                   ``ahb_readyout`` high at every ``hclk`` edge while ``hresetn`` is low
+``TILE_CYCLES``                the bench counts each tile's ``clk`` edges from its start edge (the
+                               edge at which ``cand_ready`` first rises in the tile) to the edge at
+                               which its final result beat moves; ``TILE_CYCLES`` is read in the
+                               ``hclk`` cycles just before and just after each read of ``STATUS``,
+                               and with ``DONE`` = 0 the read before must show the count of the
+                               last tile that set ``DONE`` (0 after ``hresetn``), with ``DONE`` = 1
+                               the read after must show the count of ``DONE``'s own tile; this
+                               runs right after ``START``, once half the results have left and at
+                               the end of every tile of every run
+count crossing                 an assertion in the AHB-Lite slave, not in the bench, that the core's
+                               count did not change at the two ``hclk`` edges before the done
+                               event that loads ``TILE_CYCLES``
 feature bus                    at every ``clk`` edge ``fbe_valid``, ``fbe_data`` and ``fbw_credit``
                                equal the inputs of two edges before, and are low from the second
                                edge after ``fb_rst_n`` falls to the fourth after it rises
@@ -106,7 +118,9 @@ Runs
 All runs start with the three resets asserted together for 32 ``clk`` cycles,
 read ``ID`` as the first access after ``hresetn`` and wait for ``CORE_RESET``
 to clear, except ``rst_all``, which starts from whatever state the simulator
-gives.
+gives. Every run then reads ``TILE_CYCLES`` as 0. ``rst_all`` turns assertions
+off until its first resets have ended, since the start state can show a done
+event with any count.
 
 ==============  ========  ======================================================================
 run             case      what it does
@@ -122,7 +136,10 @@ run             case      what it does
                           cycles, while the whole prefix is filled again across ``START``. The
                           second has full-rate candidates and a result port ready 20% of cycles.
 ``short``       short     Windows of 0 to 4 rows, so passes run back to back. One tile at full
-                          rate with ``res_ready`` high, one with random stalls.
+                          rate with ``res_ready`` high, one with random stalls. Then one
+                          candidate of a user with no rows, waiting on the port before
+                          ``START``, with ``res_ready`` high, whose ``TILE_CYCLES`` must be 137
+                          at four lane products (the interface manual's figure).
 ``mixed``       mixed     Random stalls. The first candidate waits on the port before ``START``.
                           A changed copy of a row in a user's window is offered while the tile
                           runs and must wait for its end. The next tile's first candidate waits
@@ -135,7 +152,13 @@ run             case      what it does
                           ``START``, each at its minimum length and each followed by ``STATUS``,
                           the offset words and an exact tile. A fill beat held through the reset
                           moves after it. ``START`` in the first ``hclk`` cycle after ``rst_n``
-                          rises is accepted or refused as ``CORE_RESET`` shows. Feature bus
+                          rises is accepted or refused as ``CORE_RESET`` shows. ``rst_n`` in
+                          mid-tile with ``TILE_CYCLES`` read in the first ``hclk`` cycle after
+                          it (unchanged). ``rst_n`` in each cycle from the one before a
+                          one-candidate tile's final beat to eight cycles after it, with
+                          ``STATUS`` and ``TILE_CYCLES`` read from the final beat to the end of
+                          the reset: ``DONE`` = 1 only with the tile's own count, and set
+                          whenever the reset falls from the second cycle on. Feature bus
                           traffic runs throughout and loses nothing.
 ``rst_fabric``  small     ``hresetn`` alone with a read, and with a write followed by a read, in
                           the first cycle after it. An offset write ending at the first edge
@@ -145,6 +168,8 @@ run             case      what it does
                           ``BUSY`` tells. Offsets written while the core is in reset, after a
                           tile under another table was aborted, and ``START`` refused then.
                           ``hresetn`` during a running tile, which finishes with exact results.
+                          ``hresetn`` in mid-tile with ``TILE_CYCLES`` read in the first cycle
+                          after it (0), and the tile's full count at its end.
 ``rst_all``     small     From the simulator's start state (random in Verilator through the
                           run's plusargs, X in four-state simulation), ``rst_n`` and ``hresetn``
                           together at their minimum lengths, with an ``ID`` read in the first
@@ -153,16 +178,21 @@ run             case      what it does
                           them, each followed by an exact tile.
 ``ahb``         small     Every row of the access-outcomes table: mapped reads, offset writes and
                           read-back, a write and a read of one word back to back, writes of 0 to
-                          ``CTRL``, writes to ``ID`` and ``STATUS``, nine unmapped addresses,
+                          ``CTRL``, writes to ``ID``, ``STATUS`` and ``TILE_CYCLES``, eight
+                          unmapped addresses,
                           every size other than word, unaligned addresses, IDLE and BUSY
                           transfers, another slave's transfers stretched by wait states, a
                           transfer right behind an ERROR, ``START`` and offset writes while busy
-                          (results unchanged), and ``START`` in a core reset.
+                          (results unchanged), ``TILE_CYCLES`` written while busy and, after a
+                          tile, written and read back in the next cycle, and ``START`` in a
+                          core reset.
 ``fbus``        small     Feature bus traffic at 70% and then 100% load, ``fb_rst_n`` alone at
                           its minimum length with flits sent while it is low, once during a tile,
                           once long and quiet, and at another phase. The bench keeps the quiet
                           time and sends its first flit and credit at the earliest allowed edge
-                          (the fifth after the rise, and the fourth once).
+                          (the fifth after the rise, and the fourth once). ``fb_rst_n`` in
+                          mid-tile with ``TILE_CYCLES`` read in the first ``hclk`` cycle after
+                          it (unchanged).
 ``corner``      corner    Seven tiles of 5 to 11 candidates, whose last passes hold one to three
                           lanes, alternately at full rate and with random stalls, then all 64
                           candidates as the last tile, with ``res_ready`` high. In the last
@@ -200,7 +230,20 @@ back-to-back short passes                   ``short``
 asynchronous reset on ports                 ``rst_core``, ``fbus``
 first write after ``hresetn``               ``rst_fabric``
 feature bus quiet time                      ``fbus``
+E5, ``rst_n`` between end and ``DONE``      ``rst_core`` (``rst_n`` in each cycle from the one before a
+                                            one-candidate tile's final beat to eight cycles after it)
 ==========================================  ==========================================================
+
+Unit bench of the tile control
+------------------------------
+
+``tests/unit/run_tile_control.sh`` runs ``rau_tile_control`` alone
+(``make unit``). It checks the count of tiles of 1 to 6 cycles from the
+start edge, at which the offset table is copied, its hold after the tile and
+through a core reset, a tile aborted by the core reset, and saturation: the
+count is forced to ``0xFFFFFFF0`` in a running tile and must reach
+``0xFFFFFFFF`` after 15 cycles and stay there, also after the final beat. A
+copy of the RTL without the saturation compare fails 51 of its 264 checks.
 
 Run time
 --------
