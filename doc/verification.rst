@@ -154,11 +154,12 @@ run             case      what it does
                           moves after it. ``START`` in the first ``hclk`` cycle after ``rst_n``
                           rises is accepted or refused as ``CORE_RESET`` shows. ``rst_n`` in
                           mid-tile with ``TILE_CYCLES`` read in the first ``hclk`` cycle after
-                          it (unchanged). ``rst_n`` in each cycle from the one before a
-                          one-candidate tile's final beat to eight cycles after it, with
-                          ``STATUS`` and ``TILE_CYCLES`` read from the final beat to the end of
-                          the reset: ``DONE`` = 1 only with the tile's own count, and set
-                          whenever the reset falls from the second cycle on. Feature bus
+                          it (unchanged). ``rst_n`` at a quarter and at two thirds of each
+                          cycle from the one before a one-candidate tile's final beat to eight
+                          cycles after it, with ``STATUS`` and ``TILE_CYCLES`` read from the
+                          final beat to the end of the reset: ``DONE`` = 1 only with the tile's
+                          own count, and set whenever the reset falls from the second cycle
+                          on. Feature bus
                           traffic runs throughout and loses nothing.
 ``rst_fabric``  small     ``hresetn`` alone with a read, and with a write followed by a read, in
                           the first cycle after it. An offset write ending at the first edge
@@ -248,7 +249,7 @@ copy of the RTL without the saturation compare fails 51 of its 264 checks.
 Run time
 --------
 
-The twelve runs take about 22 s together in Verilator on the RTL at four lane
+The twelve runs take about 23 s together in Verilator on the RTL at four lane
 products, of which ``full`` takes 4 s, ``jagged`` and ``workload`` 3 s each
 and ``corner`` 0.5 s. The build takes about 80 s with four jobs. The workload tile takes 65,876 ``clk`` cycles at
 four products, which is 32,938 cycles when scaled to eight against the
