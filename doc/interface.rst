@@ -102,8 +102,9 @@ between two edges:
 The count is the number of edges after the start edge up to and including
 the end edge. It stops at ``0xFFFFFFFF``. A tile of one candidate ends at
 that candidate's second result beat. At ``P`` = 4, one candidate of a user
-with no rows, whose first beat waits on the port before ``START``, with
-``res_ready`` held high, gives 137.
+with no rows gives 137, when its first beat waits on the port before
+``START``, its other beats follow without a gap and ``res_ready`` is held
+high.
 
 ``TILE_CYCLES`` is loaded at the same ``hclk`` edge as ``DONE`` is set. From
 the first read of ``STATUS`` that shows ``DONE`` = 1, ``TILE_CYCLES`` holds
