@@ -249,7 +249,7 @@ copy of the RTL without the saturation compare fails 51 of its 264 checks.
 Run time
 --------
 
-The twelve runs take about 23 s together in Verilator on the RTL at four lane
+The twelve runs take 19 to 23 s together in Verilator on the RTL at four lane
 products, of which ``full`` takes 4 s, ``jagged`` and ``workload`` 3 s each
 and ``corner`` 0.5 s. The build takes about 80 s with four jobs. The workload tile takes 65,876 ``clk`` cycles at
 four products, which is 32,938 cycles when scaled to eight against the
