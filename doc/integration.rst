@@ -267,6 +267,24 @@ corner and about 1 ps at the fast corner, so 3 ps and 2 ps should be
 allowed at the lanes' pins. Every figure in the tables below that rests on
 a view is marked as an estimate.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register ``TILE_CYCLES`` at ``0x00C`` and
+sets ``ID`` bits 15:8 to ``0x02`` (interface manual, section Registers);
+software that finds ``0x01`` there has release 1.1's map, in which ``0x00C``
+answers ERROR. The change was made as an ECO on release 1.1's routed tops
+(implementation plan, section Late changes by ECO), so an integrator sees:
+
+- the same ports, pins, pin order, outline and partitions, with the same
+  lane and prefix layouts as release 1.1;
+- a new netlist, SPEF, GDS and timing views of the top in both revisions,
+  about 600 cells more, with all 32 bits of ``ahb_rdata`` now driven by
+  logic and a port buffer;
+- two scan chains longer: the ``clk`` chains of the top hold 1,400, 1,400
+  and 1,399 registers and the ``hclk`` chain 232, still below the lanes'
+  2,239, so a full load takes as many shift cycles as before.
+
 Scan chains and modes
 ---------------------
 
@@ -283,8 +301,8 @@ only flip-flops without scan are those of the four reset synchronizers.
 ==============  ============  ======  ========================
 ``scan_in``     level         clock   registers, longest chain
 ==============  ============  ======  ========================
-0 to 2          ``rau``       clk     1,389
-3               ``rau``       hclk    199
+0 to 2          ``rau``       clk     1,400
+3               ``rau``       hclk    232
 4 to 7          ``u_prefix``  clk     525
 8 to 11         ``u_lane0``   clk     2,239
 12 to 15        ``u_lane1``   clk     2,239
