@@ -11,16 +11,16 @@ SIGNOFF ?= signoff
 
 .PHONY: sim unit model signoff-ci early ci measure FORCE
 
-# testbench in the simulator, one run for each line of tb/runs.txt
+# testbench in the simulator on release 1.2's sources (the patched copy),
+# one run for each line of the copy's tb/runs.txt
 SIM_DIR = $(BUILD)/sim
-design_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-bench_models = $(wildcard tb/models/*.sv)
+design_list = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))'
 core_period_ns = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-$(SIM_DIR)/Vrau_tb: design.json $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv)
+$(SIM_DIR)/Vrau_tb: $(BUILD)/eco/design.json
 	@mkdir -p $(SIM_DIR)
-	$(SIM_BUILD) --top-module rau_tb -Mdir $(SIM_DIR) -o Vrau_tb $(bench_models) $(design_files) \
-	  > $(SIM_DIR)/build.log 2>&1 || { tail -40 $(SIM_DIR)/build.log; exit 1; }
+	$(SIM_BUILD) --top-module rau_tb -Mdir $(SIM_DIR) -o Vrau_tb $(BUILD)/eco/src/tb/models/*.sv \
+	  $$($(design_list) $(BUILD)/eco/design.json) > $(SIM_DIR)/build.log 2>&1 || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/Vrau_tb
 	@passed=0; failed=0; index=0; \
@@ -34,21 +34,22 @@ sim: $(SIM_DIR)/Vrau_tb
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $$line  ($$log)"; \
 	  fi; \
-	done < tb/runs.txt; \
+	done < $(BUILD)/eco/src/tb/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# unit testbenches, each started by its own script
-unit_scripts = $(sort $(wildcard tests/unit/run*.sh))
-
-unit:
-	@[ -n "$(unit_scripts)" ] || { echo "no unit test scripts"; exit 1; }
-	@passed=0; failed=0; \
-	for script in $(unit_scripts); do \
-	  if sh $$script > $(BUILD)/$$(basename $$script .sh).log 2>&1; then \
+# unit testbenches of release 1.2's sources, each started by its own script
+# in the patched copy
+unit: $(BUILD)/eco/design.json
+	@scripts="$$(ls $(BUILD)/eco/src/tests/unit/run*.sh 2>/dev/null | sort)"; \
+	[ -n "$$scripts" ] || { echo "no unit test scripts"; exit 1; }; \
+	passed=0; failed=0; \
+	for script in $$scripts; do \
+	  name=$$(basename $$script .sh); \
+	  if BUILD_DIR=$(abspath $(BUILD))/unit/$$name sh $$script > $(BUILD)/$$name.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS  $$script"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$script  ($(BUILD)/$$(basename $$script .sh).log)"; \
+	    failed=$$((failed + 1)); echo "FAIL  $$script  ($(BUILD)/$$name.log)"; \
 	  fi; \
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; \
@@ -62,8 +63,8 @@ model:
 # testbench passes, and coverage at RTL freeze
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-signoff-ci:
-	$(SIGNOFF) run signoff/rau.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
+signoff-ci: eco-sources
+	$(SIGNOFF) run $(SIGNOFF_CONFIG.rau) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
 
 # constraints of every level before routing, on the placed DEF where CI
 # places that level and else on the synthesized netlist
@@ -72,14 +73,15 @@ EARLY_STEP.rau_lane ?= place-rau_lane
 EARLY_INPUT.rau_lane ?= $(BUILD)/rau_lane/place.def
 EARLY_STEP.rau_prefix ?= synth-rau_prefix
 EARLY_INPUT.rau_prefix ?= $(BUILD)/rau_prefix/synth.v
-EARLY_STEP.rau ?= synth-rau
-EARLY_INPUT.rau ?= $(BUILD)/rau/synth.v
+EARLY_STEP.rau ?= eco-synth
+EARLY_INPUT.rau ?= $(BUILD)/eco/rau/synth.v
+EARLY_CONFIG.rau ?= $(SIGNOFF_CONFIG.rau)
 
 early: $(addprefix early-,$(SIGNOFF_LEVELS))
 
 early-%: FORCE
 	$(MAKE) --no-print-directory $(EARLY_STEP.$*)
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT.$*) --out $(BUILD)/signoff_early/$*
+	$(SIGNOFF) run $(or $(EARLY_CONFIG.$*),signoff/$*.toml) --early $(EARLY_INPUT.$*) --out $(BUILD)/signoff_early/$*
 
 # the project's own measurements of the final layouts, for one revision
 TAIL = $(if $(filter b,$(REVISION)),_b)
@@ -130,12 +132,17 @@ ci:
 	@[ ! -s $(BUILD)/ci/failed ]
 
 # every layout and its hand-off views, both revisions; the lane is shared
-.PHONY: layouts views signoff signoff-levels
+.PHONY: layouts layouts-partitions views signoff signoff-levels
 
-layouts:
+# the partitions from their own inputs; the tops as release 1.1's layouts
+# plus the ECO (eco/eco.mk)
+layouts-partitions:
 	$(MAKE) --no-print-directory layout-rau_lane
 	$(MAKE) --no-print-directory layout-rau_prefix
 	$(MAKE) --no-print-directory layout-rau_prefix REVISION=b
+
+layouts: layouts-partitions
+	$(MAKE) --no-print-directory base
 	$(MAKE) --no-print-directory layout-rau
 	$(MAKE) --no-print-directory layout-rau REVISION=b
 
@@ -145,6 +152,8 @@ views: layouts
 # tops side by side, since a top's power reads its partitions' own runs;
 # each run has a pinned share of the cores and records its figures
 SIGNOFF_WAVES = rau_lane:-:6,rau_prefix:a:4,rau_prefix:b:4 rau:a:7,rau:b:7
+# the tops of release 1.2 are ECO layouts with a configuration of their own
+SIGNOFF_CONFIG.rau = signoff/rau_eco.toml
 
 signoff-levels: layouts
 	@mkdir -p $(BUILD)/signoff
@@ -154,7 +163,8 @@ signoff-levels: layouts
 	  for run in $$(echo $$wave | tr ',' ' '); do \
 	    level=$$(echo $$run | cut -d: -f1); revision=$$(echo $$run | cut -d: -f2); cores=$$(echo $$run | cut -d: -f3); \
 	    name=$$level$$([ $$revision = - ] || echo -$$revision); \
-	    $(SIGNOFF) run signoff/$$level.toml $$([ $$revision = - ] || echo -D revision=$$revision) -j $$cores --record \
+	    config=signoff/$$level.toml; [ $$level != rau ] || config=$(SIGNOFF_CONFIG.rau); \
+	    $(SIGNOFF) run $$config $$([ $$revision = - ] || echo -D revision=$$revision) -j $$cores --record \
 	      --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1 & \
 	    pids="$$pids $$!:$$name"; \
 	  done; \
@@ -168,6 +178,7 @@ signoff-levels: layouts
 
 signoff: signoff-levels
 	@status=0; \
+	$(MAKE) --no-print-directory partitions-check || status=1; \
 	for revision in a b; do \
 	  $(MAKE) --no-print-directory measure REVISION=$$revision || status=1; \
 	  $(MAKE) --no-print-directory dft-checks REVISION=$$revision FLUSH_STAGE=final LAYOUT_STAGE=final || status=1; \
@@ -190,3 +201,4 @@ include scripts/integration.mk
 include scripts/power.mk
 include scripts/hold_account.mk
 include scripts/clock_groups.mk
+include eco/eco.mk

@@ -45,6 +45,11 @@ gds-$(TOP): $(top_results)/final.gds
 views-$(TOP): $(top_results)/views/$(TOP)_fast.lib
 layout-$(TOP): gds-$(TOP) views-$(TOP) $(top_picture)
 
+# release 1.2 takes its tops from release 1.1's layouts by the ECO stage
+# (eco/eco.mk); TOP_FLOW=full runs the stages below from the RTL of this
+# checkout instead, as release 1.1 did
+TOP_FLOW ?= eco
+ifeq ($(TOP_FLOW),full)
 $(partition_insertion): flow/insertion.tcl $(foreach block,$(PARTITIONS),$(call results,$(block))/views/$(block)_fast.lib)
 	@mkdir -p $(@D)
 	rm -f $@.new
@@ -73,6 +78,7 @@ $(top_results)/trim.odb: $(top_results)/route.odb flow/trim_top.tcl flow/clock_t
 
 $(top_results)/final.odb: $(top_results)/trim.odb flow/final_top.tcl $(top_scripts)
 	INPUT=$< CORNERS="slow fast" $(top_run) flow/final_top.tcl > $(top_results)/final.log 2>&1
+endif
 
 $(top_picture): $(top_results)/final.odb flow/route_picture_top.tcl
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(partition_lefs)" DEF=$(top_results)/final.def IMAGE=$@ \

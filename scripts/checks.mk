@@ -32,10 +32,11 @@ scan-flush:
 	done; \
 	exit $$status
 
-xcheck:
+# release 1.2's top: the patched copy of the RTL and its synthesized netlist
+xcheck: $(BUILD)/eco/rau/synth.v
 	$(PYTHON) scripts/xcheck.py --out $(DFT_DIR)/xcheck --simulator "$(SIM_FOUR_STATE)" \
-	  --rtl rau_lane rau_prefix rau \
-	  --netlist rau_lane=$(BUILD)/rau_lane/synth.v rau_prefix=$(BUILD)/rau_prefix/synth.v rau=$(BUILD)/rau/synth.v \
+	  --rtl rau_lane rau_prefix rau --rtl-root $(BUILD)/eco/src \
+	  --netlist rau_lane=$(BUILD)/rau_lane/synth.v rau_prefix=$(BUILD)/rau_prefix/synth.v rau=$(BUILD)/eco/rau/synth.v \
 	  --block $(BUILD)/rau_lane/synth.v --block $(BUILD)/rau_prefix/synth.v
 
 check-layout:

@@ -1,0 +1,119 @@
+# release 1.2: the tops are release 1.1's routed layouts, rebuilt from the
+# release commit with that commit's own scripts, plus a scripted ECO that
+# takes in the changed RTL; the partitions are built as before
+
+ECO_BASE_COMMIT ?= 4e5a780
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/tile_cycles.patch
+
+# registers and the clock gate that the change adds; any other register
+# that the base lacks stops the cone step
+ECO_ADDED = u_tile.tile_cycles* u_ahb.cycles_value* u_ahb.phase_cycles u_tile.u_count_cg.u_icg
+
+# release 1.1, built in a work tree of its commit under the build folder
+BASE_TREE = $(BUILD)/base/tree
+BASE_BUILD = $(BASE_TREE)/build
+base_results = $(BASE_BUILD)/rau$(if $(filter b,$(REVISION)),_b)
+
+.PHONY: base base-check partitions-check eco-sources eco-synth eco-cones eco-frozen-list eco-cones-test
+
+base: $(BASE_TREE)/built
+
+$(BASE_TREE)/built:
+	@git cat-file -e $(ECO_BASE_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "base: commit $(ECO_BASE_COMMIT) of release 1.1 is not in this checkout (a shallow clone?);"; \
+	  echo "base: release 1.2's tops are made only from release 1.1's layouts, so nothing is built"; exit 1; }
+	@mkdir -p $(dir $(BASE_TREE))
+	@if [ ! -e $(BASE_TREE)/.git ]; then git worktree prune; git worktree add --detach $(BASE_TREE) $(ECO_BASE_COMMIT); fi
+	@[ "$$(git -C $(BASE_TREE) rev-parse --short=7 HEAD)" = "$(ECO_BASE_COMMIT)" ] || { \
+	  echo "base: $(BASE_TREE) is not at $(ECO_BASE_COMMIT)"; exit 1; }
+	$(MAKE) -C $(BASE_TREE) --no-print-directory layouts BUILD=build > $(dir $(BASE_TREE))/layouts.log 2>&1 || { \
+	  tail -20 $(dir $(BASE_TREE))/layouts.log; exit 1; }
+	$(PYTHON) eco/base_check.py --build $(BASE_BUILD) --sums runs/release_1.1_layouts.md5 --record runs/table.csv \
+	  --table $(BASE_TREE)/runs/table.csv --commit $(ECO_BASE_COMMIT) | tee $(dir $(BASE_TREE))/base_check.txt
+	touch $@
+
+base-check: base
+	$(PYTHON) eco/base_check.py --build $(BASE_BUILD) --sums runs/release_1.1_layouts.md5 --record runs/table.csv \
+	  --table $(BASE_TREE)/runs/table.csv --commit $(ECO_BASE_COMMIT)
+
+# the partitions of release 1.2, built in the checkout, against release 1.1's
+partitions-check: layouts-partitions
+	$(PYTHON) eco/base_check.py --build $(BUILD) --sums runs/release_1.1_layouts.md5 \
+	  --levels rau_lane rau_prefix rau_prefix_b
+
+# sources of release 1.2: the checkout's RTL, bench, model and unit benches
+# with the change applied to a copy, and a design file that names the copy
+eco_inputs = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.txt tb/models/*.sv model/*.py tests/unit/*)) design.json \
+  $(ECO_PATCH) eco/sources.py
+
+$(ECO_DIR)/sources.stamp: FORCE
+	$(call stamp,$(eco_inputs))
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/unit $(ECO_SRC)/tests/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(PYTHON) eco/sources.py --copy $(ECO_SRC) --design $(ECO_SRC)/design.json > $@
+
+eco-sources: $(ECO_DIR)/design.json
+
+# the changed RTL with the release's synthesis settings
+eco_rtl = $(addprefix $(ECO_SRC)/,$(rtl.rau))
+
+$(ECO_DIR)/rau/synth.stamp: $(ECO_DIR)/design.json
+	$(call stamp,$(eco_rtl) $(call sdc,rau) $(SYNTH_SCRIPT))
+
+$(ECO_DIR)/rau/synth.v: $(ECO_DIR)/rau/synth.stamp
+	$(SYNTH) top rau sdc $(call sdc,rau) out $(ECO_DIR)/rau files "$(eco_rtl)" boxes "$(boxes.rau)" \
+	  > $(ECO_DIR)/rau/synth.log 2>&1
+
+eco-synth: $(ECO_DIR)/rau/synth.v
+
+# changed points and their cones, against the base's synthesized netlist;
+# nets of the base that both revisions' layouts still hold are reused
+eco_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+eco_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(eco_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+eco_boxes = $(BUILD)/rau_lane/views/rau_lane_slow.lib $(BUILD)/rau_prefix/views/rau_prefix_slow.lib
+
+$(ECO_DIR)/cones/patch.tcl: $(ECO_DIR)/rau/synth.v $(BASE_TREE)/built eco/cones.py $(eco_boxes)
+	$(PYTHON) eco/cones.py --base $(BASE_BUILD)/rau/synth.v --new $(ECO_DIR)/rau/synth.v --top rau \
+	  $(addprefix --lib ,$(eco_libs)) $(addprefix --box ,$(eco_boxes)) $(addprefix --added ,$(ECO_ADDED)) \
+	  --layout $(BASE_BUILD)/rau/final.v --layout $(BASE_BUILD)/rau_b/final.v \
+	  --work $(ECO_DIR)/cones > $(ECO_DIR)/cones.log 2>&1 || { tail -5 $(ECO_DIR)/cones.log; exit 1; }
+	head -2 $(ECO_DIR)/cones.log
+
+eco-cones: $(ECO_DIR)/cones/patch.tcl
+
+# the ECO on each revision's routed top: patch, placement, repair of the
+# patch and routing; repair on the routed patch; then fill and the final
+# files as in the release's own final stage
+eco_run = $(top_env) SDC=$(call sdc,$(TOP)) PATCH=$(ECO_DIR)/cones/patch.tcl $(PNR)
+
+$(top_results)/eco_route.odb: $(BASE_TREE)/built $(ECO_DIR)/cones/patch.tcl eco/patch_top.tcl $(top_scripts) \
+  $(foreach block,$(PARTITIONS),$(call results,$(block))/views/$(block)_fast.lib)
+	@mkdir -p $(@D)
+	INPUT=$(base_results)/final.odb CORNERS="slow fast" $(eco_run) eco/patch_top.tcl > $(top_results)/eco_patch.log 2>&1
+
+$(top_results)/eco.odb: $(top_results)/eco_route.odb eco/repair_top.tcl $(top_scripts)
+	INPUT=$< CORNERS="slow fast" $(eco_run) eco/repair_top.tcl > $(top_results)/eco_repair.log 2>&1
+
+$(top_results)/final.odb: $(top_results)/eco.odb flow/final_top.tcl $(top_scripts)
+	INPUT=$< CORNERS="slow fast" $(top_run) flow/final_top.tcl > $(top_results)/final.log 2>&1
+
+# the except list of the sign-off's frozen check, from the ECO's record of
+# the cells that it added and removed
+eco-frozen-list:
+	$(PYTHON) eco/frozen_list.py --cells $(top_results)/eco_cells.txt --revision $(REVISION) \
+	  > signoff/rau_eco_frozen_$(REVISION).toml
+
+# the cone step stops on a base whose register of a changed cone carries
+# another name
+eco-cones-test: $(ECO_DIR)/rau/synth.v $(BASE_TREE)/built $(eco_boxes)
+	sh tests/eco/cones_bad_base.sh $(BASE_BUILD)/rau/synth.v $(ECO_DIR)/rau/synth.v $(ECO_DIR)/cones_test \
+	  $(addprefix --lib ,$(eco_libs)) $(addprefix --box ,$(eco_boxes)) $(addprefix --added ,$(ECO_ADDED))
