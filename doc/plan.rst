@@ -620,8 +620,9 @@ Modes
 
 Scan chains
   Each clock has chains of its own, so no chain needs a lockup latch. The top
-  has four chains of its own: 0 to 2 on ``clk`` (1,389 registers each) and 3
-  on ``hclk`` (199 registers). Each partition has four chains on ``clk``
+  has four chains of its own: 0 to 2 on ``clk`` (1,389 registers each in
+  release 1.1; 1,400, 1,400 and 1,399 with the 32 that the ECO of release
+  1.2 adds) and 3 on ``hclk`` (199, and 232 in release 1.2). Each partition has four chains on ``clk``
   (2,239 registers in a lane, 525 in the prefix partition). The chains are
   stitched by location after the first global placement, and ordered again
   once each level's clock tree is built (``flow/scan_order.tcl``, run
@@ -737,3 +738,84 @@ Crossings and resets
   no hold check. Each such path ends in a synchronizer, in a configuration
   word that is read only after a synchronized request, or in ``TILE_CYCLES``,
   which loads only at the done event.
+
+Late changes by ECO
+-------------------
+
+Release 1.2 adds one register to the top (``TILE_CYCLES``, interface manual,
+section Registers) and changes nothing in the partitions. The change is made
+on release 1.1's routed tops, not by a new run from RTL, since a block this
+close to tapeout keeps what has been signed off.
+
+What is frozen
+  Release 1.1's RTL and scripts stay as they are. The RTL change, with its
+  bench and model, is a patch (``eco/tile_cycles.patch``) that the build
+  applies to a copy of the sources (``build/eco/src``); ``build/eco/design.json``
+  names that copy, and the simulator, synthesis and sign-off read it. The
+  base of each top is release 1.1's final layout, rebuilt by ``make base``
+  in a work tree of the release commit (4e5a780) with that commit's own
+  scripts; the final DEF of every level must equal the release build's
+  checksum (``runs/release_1.1_layouts.md5``). The partitions are built in
+  the checkout from their unchanged inputs, and the tops of release 1.2 are
+  made only as base plus ECO: ``make signoff``, ``make handoff`` and
+  ``make lane-identity`` never run the top's stages from the RTL
+  (``TOP_FLOW=full`` alone does). Sign-off judges each ECO top with its own
+  configuration (``signoff/rau_eco.toml``, the same limits) and a
+  ``[frozen]`` table against the base: ports, pins, pin order, outline,
+  placement and clock tree.
+
+How the cones are found
+  The changed RTL is synthesized with the release's settings. Both netlists
+  are cut at every register, clock gate and partition, and each output of
+  the cut netlists (a port, or an input pin of a register, gate or
+  partition) is proved equal or found changed, pair by pair
+  (``eco/cones.py``). Synthesis maps the whole top again, so names and gates
+  differ throughout; registers keep their names, and only 36 points changed:
+  the 32 read data bits, ``ahb_readyout`` and the inputs of ``phase_bad``
+  and ``state``. The new registers and clock gate must match a declared
+  pattern, and any other register that the base lacks stops the step. The
+  fan-in cones of the changed and new points, back to the cuts, are copied
+  into the routed database whole (407 gates); cells of the old cones that
+  then drive nothing are removed, and equal logic of the old cones is not
+  reused.
+
+Where new cells go
+  Each new cell starts at the mean of the pins it connects to, repeated
+  until chains of new cells settle between their ends, and takes the
+  nearest free sites outside the fences, largest cell first, with every
+  kept cell fixed. The router's legalizer, run on the routed database with
+  the kept cells locked, left new cells over kept ones, so the ECO searches
+  the sites itself. Port buffers stand at their pins. The patch then lies
+  between the register block and the tile control, in the south-west
+  quarter of the top (run record "ECO of release 1.2").
+
+Clock and scan of the new registers
+  The 33 new ``hclk`` registers hang on three new leaf buffers of 11 loads,
+  fed from the tap of the nearest ``hclk`` leaf buffer. The counter's 32
+  registers sit behind their own clock gate (``u_tile.u_count_cg``, enabled
+  while a tile starts or runs and in reset, with ``scan_en`` on its test
+  enable) and three new leaf buffers below it. The gate adds a stage to the
+  tree, so it is fed from the tree ahead of the nearest tap and moved up
+  one buffer at a time until its registers arrive within a few ps of the
+  ``clk`` registers within 60 um. No existing leaf takes a new load. The new
+  flip-flops join the chains of their clock nearest them, each ``clk`` chain
+  filled up to ``ceil(N / 3)`` of the new total (1,400, 1,400 and 1,399) and
+  the ``hclk`` chain to 232, in front of the chain register nearest them;
+  no port is added, and the scan flush reads the new order from the final
+  netlist.
+
+Repair and routing
+  Every base cell and every net that touches no new cell is held while the
+  patch is repaired, so repairs size and buffer the new logic alone, and no
+  start cell is resized or moved. Fill is taken out and placed again, the
+  router's incremental mode routes the nets whose pins changed after their
+  old wires are removed, and the stock detailed router finishes. Other
+  wires may move where the router needs the room; the run record lists the
+  nets rerouted and the paths whose slack moved.
+
+A metal-only change
+  No level holds spare cells, so a change after the base layers are fixed
+  needs an all-layer ECO as this one. A metal-only change would need spare
+  gates and flip-flops placed and tied off before release, and their
+  inputs rewired by the ECO with the base layers kept (``base_layers`` in
+  the frozen table).

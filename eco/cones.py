@@ -470,7 +470,7 @@ def main():
     (work / "new_cut.v").write_text(new.verilog("side_new", cells, inputs, outputs))
 
     # each output pair proved alone; the model of a cell comes from its library
-    script = [f"read_liberty -ignore_miss_func {path}" for path in functional]
+    script = [f"read_liberty -ignore_miss_func {path.name}" for path in functional]
     script += [
         "read_verilog base_cut.v new_cut.v",
         "hierarchy -check",

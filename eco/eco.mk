@@ -100,8 +100,16 @@ $(top_results)/eco_route.odb: $(BASE_TREE)/built $(ECO_DIR)/cones/patch.tcl eco/
 	@mkdir -p $(@D)
 	INPUT=$(base_results)/final.odb CORNERS="slow fast" $(eco_run) eco/patch_top.tcl > $(top_results)/eco_patch.log 2>&1
 
+# the base's own worst setup and hold at this stage, from the rebuild's run
+# table (final row: setup at the slow corner, hold at the fast one)
+base_final = awk -F, '$$1 == "final" && $$11 == "rau" && $$12 == "$(REVISION)" { value = $$$(1) } END { print value }' \
+  $(BASE_TREE)/runs/table.csv
+
 $(top_results)/eco.odb: $(top_results)/eco_route.odb eco/repair_top.tcl $(top_scripts)
-	INPUT=$< CORNERS="slow fast" $(eco_run) eco/repair_top.tcl > $(top_results)/eco_repair.log 2>&1
+	setup=$$($(call base_final,2)); hold=$$($(call base_final,7)); \
+	[ -n "$$setup" ] && [ -n "$$hold" ] || { echo "no final row of the base in $(BASE_TREE)/runs/table.csv"; exit 1; }; \
+	BASE_SETUP=$$setup BASE_HOLD=$$hold INPUT=$< CORNERS="slow fast" $(eco_run) eco/repair_top.tcl \
+	  > $(top_results)/eco_repair.log 2>&1
 
 $(top_results)/final.odb: $(top_results)/eco.odb flow/final_top.tcl $(top_scripts)
 	INPUT=$< CORNERS="slow fast" $(top_run) flow/final_top.tcl > $(top_results)/final.log 2>&1

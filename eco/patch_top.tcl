@@ -95,6 +95,9 @@ foreach cell $::cells {
   } else {
     set inst_name [db_name $name]
     regsub {^DFFHQN(x[0-9])} $master {SDFH\1} master
+    # the counter's gate drives three leaf buffers over their wires, as the
+    # base's gates of about 30 registers do
+    regsub {^ICGx[0-9]+_} $master {ICGx5_} master
   }
   set inst [odb::dbInst_create $block [master_of $master] $inst_name]
   if {$inst eq "NULL"} {
@@ -969,6 +972,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
 }
+# synthesis left the counter's select and the read data's decode on single
+# gates of 30 and more loads, which the patch's own repair must buffer
+# before the routes: a fanout limit for this session alone, and the
+# effort that the routed repair uses
+set_max_fanout 12 [current_design]
+set_opt_config -effort high -area_per_period 100
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 foreach inst $held {

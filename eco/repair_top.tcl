@@ -59,6 +59,55 @@ extract_parasitics -for_timing -ext_model_file $rules
 read_budgets
 report_stage eco_routed 0 [violations $results/eco_drc.rpt]
 
+# endpoints of the base that the patch's wires and clock branches took
+# below the hold that the base itself had at this stage take hold buffers
+# in front of them: their own input net is freed, which adds cells only
+set floor $::env(BASE_HOLD)
+with_output_to_variable text {
+  report_checks -path_delay min -scenes fast -format end -group_path_count 1000 -endpoint_path_count 1
+}
+set freed 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)(?:\s+\(\S+\))?\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((?:MET|VIOLATED)\)} $line -> pin slack]} continue
+  if {$slack >= $floor} continue
+  set parts [split $pin /]
+  set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+  if {$inst eq "NULL" || [dict exists $added [$inst getName]]} continue
+  set net [[$inst findITerm [lindex $parts end]] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+    puts "eco repair: hold [format %.1f $slack] ps at $pin, its net [$net getName] freed"
+  }
+}
+puts "eco repair: $freed nets of base endpoints freed for hold buffers"
+
+# likewise base paths that the patch's wires took below the base's own worst
+# setup slack: every data net of such a path is freed for buffers, while
+# its cells stay as they are
+set floor $::env(BASE_SETUP)
+with_output_to_variable text {
+  report_checks -path_delay max -scenes slow -format end -group_path_count 1000 -endpoint_path_count 1
+}
+set freed 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)(?:\s+\(\S+\))?\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((?:MET|VIOLATED)\)} $line -> end slack]} continue
+  if {$slack >= $floor} continue
+  with_output_to_variable path {report_checks -path_delay max -scenes slow -to $end -format full}
+  foreach row [split $path \n] {
+    if {![regexp {[\^v] (\S+)/(\w+) \(} $row -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+      $net setDoNotTouch 0
+      incr freed
+    }
+  }
+  puts "eco repair: setup [format %.1f $slack] ps at $end, its path's nets freed"
+}
+puts "eco repair: $freed nets of base paths freed for setup buffers"
+
 # the patch is a few hundred cells, so its area counts for little against
 # the slack that the release's margins ask for
 set_opt_config -effort high -area_per_period 100
