@@ -54,6 +54,8 @@ def liberty_cells(path):
     return cells
 
 
+OUTPUT_INVERTER = "INVx1_ASAP7_75t_R"
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhdBHD][0-9a-fA-FxXzZ_]+|\d+|\[|\]|:|\{|\}|,|\(|\)|\.|;|=")
 
 
@@ -261,8 +263,15 @@ class Cut:
         if self.unknown:
             raise SystemExit(f"{netlist.path}: cells without a library: {sorted(self.unknown)}")
 
-    def verilog(self, module, cells, inputs, outputs):
-        """The module with the given inputs (unread ones too) and outputs."""
+    def verilog(self, module, cells, inputs, outputs, nets=None):
+        """The module with the given inputs (unread ones too) and outputs.
+
+        Each output leaves through two inverters of its own. An output that
+        were only another name of an inner net would be matched as that net,
+        and the proof would then take the gold value for it wherever the
+        gate's logic reads it, so that a changed point could make the points
+        behind it read as equal."""
+        nets = nets or self.outputs
         wires = {}
 
         def wire(net):
@@ -276,8 +285,9 @@ class Cut:
         body = []
         for key, net in self.inputs.items():
             body.append(f"  assign {wire(net)} = {key};")
-        for key in outputs:
-            body.append(f"  assign {key} = {wire(self.outputs[key])};")
+        for number, key in enumerate(outputs):
+            body.append(f"  {OUTPUT_INVERTER} {self.side}_o{number}a (.A({wire(nets[key])}), .Y({self.side}_t{number}));")
+            body.append(f"  {OUTPUT_INVERTER} {self.side}_o{number}b (.A({self.side}_t{number}), .Y({key}));")
         for number, (cell, name, pins) in enumerate(self.gates):
             connections = ", ".join(f".{pin}({wire(net)})" for pin, net in pins.items()
                                     if cells[cell]["pins"].get(pin) in ("input", "output"))
@@ -286,6 +296,7 @@ class Cut:
         lines += [f"  input {key};" for key in inputs]
         lines += [f"  output {key};" for key in outputs]
         lines += [f"  wire {name};" for name in wires.values() if not name.startswith("1'b")]
+        lines += [f"  wire {self.side}_t{number};" for number in range(len(outputs))]
         lines += body
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
@@ -353,6 +364,41 @@ class Cut:
                 if cells[cell]["pins"].get(pin) == "input":
                     stack.append(other)
         return found
+
+
+def prove(work, functional, gold, gate, name, yosys):
+    """Each output pair of two cut modules proved alone; the model of a cell
+    comes from its library."""
+    script = [f"read_liberty -ignore_miss_func {path.name}" for path in functional]
+    script += [
+        f"read_verilog {gold} {gate}",
+        "hierarchy -check",
+        "flatten",
+        "opt_clean",
+        f"equiv_make side_base side_new {name}",
+        f"hierarchy -top {name}",
+        "equiv_simple",
+        "equiv_status",
+    ]
+    (work / f"{name}.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run([yosys, "-q", "-l", f"{name}.log", "-s", f"{name}.ys"], cwd=work,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
+        raise SystemExit(f"the proof {name} did not run")
+    log = (work / f"{name}.log").read_text()
+    summary = re.search(rf"Found (\d+) \$equiv cells in {name}:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven",
+                        log)
+    if summary is None:
+        raise SystemExit(f"no summary line in {name}.log")
+    total, proven, unproven = (int(value) for value in summary.groups())
+    failed = sorted(set(re.findall(r"Unproven \$equiv \S+: \\(\S+)_gold \\\1_gate", log)))
+    if len(failed) != unproven or proven + unproven != total:
+        raise SystemExit(f"{name}.log: {unproven} unproven points, {len(failed)} read")
+    declared = set(re.findall(r"^  output (\S+);", (work / gold).read_text(), re.M))
+    if len(declared) != total:
+        raise SystemExit(f"{name}: {total} points proved of {len(declared)} outputs")
+    return {"total": total, "unproven": failed, "proven": declared - set(failed)}
 
 
 def brace(text):
@@ -469,34 +515,23 @@ def main():
     (work / "base_cut.v").write_text(base.verilog("side_base", cells, inputs, outputs))
     (work / "new_cut.v").write_text(new.verilog("side_new", cells, inputs, outputs))
 
-    # each output pair proved alone; the model of a cell comes from its library
-    script = [f"read_liberty -ignore_miss_func {path.name}" for path in functional]
-    script += [
-        "read_verilog base_cut.v new_cut.v",
-        "hierarchy -check",
-        "flatten",
-        "opt_clean",
-        "equiv_make side_base side_new compare",
-        "hierarchy -top compare",
-        "equiv_simple",
-        "equiv_status",
-    ]
-    (work / "compare.ys").write_text("\n".join(script) + "\n")
-    result = subprocess.run([args.yosys, "-q", "-l", "compare.log", "-s", "compare.ys"], cwd=work,
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
-        raise SystemExit("the proof of the cut netlists did not run")
+    proof = prove(work, functional, "base_cut.v", "new_cut.v", "compare", args.yosys)
+    total, proven = proof["total"], len(proof["proven"])
+    changed = proof["unproven"]
+    unproven = len(changed)
 
-    log = (work / "compare.log").read_text()
-    summary = re.search(r"Found (\d+) \$equiv cells in compare:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven",
-                        log)
-    if summary is None:
-        raise SystemExit("no summary line in compare.log")
-    total, proven, unproven = (int(value) for value in summary.groups())
-    changed = sorted(set(re.findall(r"Unproven \$equiv \S+: \\(\S+)_gold \\\1_gate", log)))
-    if len(changed) != unproven or proven + unproven != total:
-        raise SystemExit(f"compare.log: {unproven} unproven points, {len(changed)} read")
+    # random patterns on the same cuts must find no difference at a point
+    # that the proof passed
+    def pattern(key):
+        seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "big")
+        return random.Random(seed).getrandbits(args.patterns)
+
+    base_values = base.simulate(cells, pattern, args.patterns)
+    new_values = new.simulate(cells, pattern, args.patterns)
+    disagree = [key for key in outputs if key not in changed
+                and base_values.get(base.outputs[key], 0) != new_values.get(new.outputs[key], 0)]
+    if disagree:
+        raise SystemExit(f"the proof passed {len(disagree)} points that random patterns find changed: {disagree[:5]}")
 
     common_outputs = set(base.outputs) & set(new.outputs)
     if total != len(common_outputs):
@@ -538,10 +573,22 @@ def main():
             if all(layout.get((driver[0], driver[1])) == net for layout in layouts):
                 known.setdefault(value, (net, driver[0], driver[1]))
         new_gates = {name for cell, name, pins in new.gates}
+        candidates = {}
         for net, value in new_values.items():
             driver = new.driver.get(net)
             if driver is not None and driver[0] in new_gates and value in known:
-                reuse[net] = known[value]
+                candidates[net] = known[value]
+
+        # the patterns only propose; each pair is proved like the points
+        keys = {f"reuse__{number}": net for number, net in enumerate(sorted(candidates))}
+        base_nets = {key: candidates[net][0] for key, net in keys.items()}
+        (work / "reuse_base.v").write_text(base.verilog("side_base", cells, inputs, sorted(keys), base_nets))
+        (work / "reuse_new.v").write_text(new.verilog("side_new", cells, inputs, sorted(keys), keys))
+        proof = prove(work, functional, "reuse_base.v", "reuse_new.v", "reuse", args.yosys)
+        for key, net in keys.items():
+            if key in proof["proven"]:
+                reuse[net] = candidates[net]
+        print(f"nets of the base proposed for reuse {len(keys)}, proved {len(reuse)}")
 
     points = []
     gates = set()
