@@ -16,7 +16,7 @@ BASE_TREE = $(BUILD)/base/tree
 BASE_BUILD = $(BASE_TREE)/build
 base_results = $(BASE_BUILD)/rau$(if $(filter b,$(REVISION)),_b)
 
-.PHONY: base base-check partitions-check eco-sources eco-synth eco-cones eco-frozen-list eco-cones-test
+.PHONY: base base-check partitions-check eco-sources eco-synth eco-cones eco-frozen-list eco-cones-test eco-new-paths
 
 base: $(BASE_TREE)/built
 
@@ -125,3 +125,12 @@ eco-frozen-list:
 eco-cones-test: $(ECO_DIR)/rau/synth.v $(BASE_TREE)/built $(eco_boxes)
 	sh tests/eco/cones_bad_base.sh $(BASE_BUILD)/rau/synth.v $(ECO_DIR)/rau/synth.v $(ECO_DIR)/cones_test \
 	  $(addprefix --lib ,$(eco_libs)) $(addprefix --box ,$(eco_boxes)) $(addprefix --added ,$(ECO_ADDED))
+
+# worst slack of the paths through the ECO's cells, by mode and corner, for
+# the run record
+eco-new-paths:
+	for sdc in $(call sdc,$(TOP)) constraints/$(TOP)_shift.sdc; do \
+	  INPUT=$(top_results)/final.odb CORNERS="slow fast" $(top_env) SDC=$$sdc $(PNR) eco/new_paths.tcl \
+	    > $(top_results)/new_paths_$$(basename $$sdc .sdc).log 2>&1 || { tail -3 $(top_results)/new_paths_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+	cat $(top_results)/new_paths_*.txt

@@ -936,10 +936,12 @@ clear_wires
 # synthesis and unbuffered, so new cells are sized and new nets buffered,
 # with every cell of the base held and locked where it stands; the router's
 # legalizer takes no part, and what the repair adds or resizes is placed
-# again here. The router's incremental session stays open until the end,
-# since each global route that closes with overflow moves the nets around
-# it too
-estimate_parasitics -placement
+# again here. The repair reads the global routes: on placement estimates it
+# took the base's routed paths at the west pins for the worst (-38 ps) and
+# left the counter, whose cells lie far apart, 375 ps short after routing
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -global_routing
 set held {}
 set locked {}
 foreach inst [$block getInsts] {

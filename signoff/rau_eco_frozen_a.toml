@@ -73,8 +73,17 @@ except = [
   "_10158_",
   "_10159_",
   "_10160_",
+  "_10938_",
+  "_10941_",
+  "_10942_",
   "_10943_",
+  "_10950_",
+  "_10951_",
   "_15760_",
+  "_15844_",
+  "_15847_",
+  "load_slew11649",
+  "load_slew11650",
   "load_slew12779",
   "load_slew12780",
   "rebuffer10938",
@@ -84,6 +93,7 @@ except = [
   "rebuffer11119",
   "rebuffer11162",
   "rebuffer11167",
+  "rebuffer11171",
   "rebuffer15883",
   "rebuffer15936",
   "rebuffer15938",
@@ -114,6 +124,8 @@ except = [
   "rebuffer17763",
   "rebuffer17775",
   "rebuffer17776",
+  "rebuffer3239",
+  "rebuffer6270",
   "rebuffer7632",
   "rebuffer7636",
   "remap14005",
@@ -171,4 +183,4 @@ except = [
   "remap17255",
   "remap17258",
 ]
-reason = "the ECO removes 162 cells of the replaced cones, and the new registers join the clock tree behind their own clock gate and leaf buffers"
+reason = "the ECO removes 174 cells of the replaced cones, and the new registers join the clock tree behind their own clock gate and leaf buffers"

@@ -87,8 +87,15 @@ except = [
   "_10159_",
   "_10160_",
   "_10162_",
+  "_10938_",
+  "_10941_",
+  "_10942_",
   "_10943_",
+  "_10950_",
+  "_10951_",
   "_15760_",
+  "_15844_",
+  "_15847_",
   "load_slew12920",
   "load_slew13510",
   "load_slew13512",
@@ -96,6 +103,7 @@ except = [
   "rebuffer11355",
   "rebuffer11532",
   "rebuffer11534",
+  "rebuffer11535",
   "rebuffer11690",
   "rebuffer13893",
   "rebuffer14050",
@@ -124,6 +132,8 @@ except = [
   "rebuffer17090",
   "rebuffer17091",
   "rebuffer17092",
+  "rebuffer3266",
+  "rebuffer6216",
   "rebuffer6887",
   "rebuffer7476",
   "rebuffer7478",
@@ -135,6 +145,7 @@ except = [
   "rebuffer7630",
   "rebuffer7644",
   "rebuffer7648",
+  "rebuffer8599",
   "remap14534",
   "remap16993",
   "remap16994",
@@ -156,4 +167,4 @@ except = [
   "remap17025",
   "remap17026",
 ]
-reason = "the ECO removes 147 cells of the replaced cones, and the new registers join the clock tree behind their own clock gate and leaf buffers"
+reason = "the ECO removes 158 cells of the replaced cones, and the new registers join the clock tree behind their own clock gate and leaf buffers"
