@@ -405,11 +405,16 @@ def brace(text):
     return "{" + text + "}"
 
 
-def layout_nets(path):
-    """(instance, pin) -> net of a layout's netlist, fill and taps left out."""
+def layout_text(path):
+    """A layout's netlist without fill and taps, which have no pins."""
     pinless = re.compile(r"^\s*[A-Za-z0-9_]+\s+\S+\s*\(\s*\)\s*;\s*$")
     with open(path) as handle:
-        text = "".join(line for line in handle if not pinless.match(line))
+        return "".join(line for line in handle if not pinless.match(line))
+
+
+def layout_nets(path):
+    """(instance, pin) -> net of a layout's netlist, fill and taps left out."""
+    text = layout_text(path)
     top = re.search(r"\bmodule\s+(\w+)", text).group(1)
     netlist = Netlist(path, top, text)
     found = {}
@@ -585,10 +590,26 @@ def main():
         (work / "reuse_base.v").write_text(base.verilog("side_base", cells, inputs, sorted(keys), base_nets))
         (work / "reuse_new.v").write_text(new.verilog("side_new", cells, inputs, sorted(keys), keys))
         proof = prove(work, functional, "reuse_base.v", "reuse_new.v", "reuse", args.yosys)
-        for key, net in keys.items():
-            if key in proof["proven"]:
-                reuse[net] = candidates[net]
-        print(f"nets of the base proposed for reuse {len(keys)}, proved {len(reuse)}")
+        proved = {key for key in keys if key in proof["proven"]}
+
+        # each layout must hold the same function under the same name: the
+        # base flow's repairs rebuild logic and may keep a net's name and
+        # driver while the net carries the complement (revision A's _04889_)
+        for number, path in enumerate(args.layout):
+            layout = Cut(Netlist(path, args.top, layout_text(path)), cells, "l")
+            both = sorted(set(inputs) | set(layout.inputs))
+            layout_nets_of = {key: candidates[keys[key]][0] for key in proved}
+            (work / f"reuse_layout_{number}.v").write_text(
+                layout.verilog("side_base", cells, both, sorted(proved), layout_nets_of))
+            (work / f"reuse_new_{number}.v").write_text(
+                new.verilog("side_new", cells, both, sorted(proved), {key: keys[key] for key in proved}))
+            layout_proof = prove(work, functional, f"reuse_layout_{number}.v", f"reuse_new_{number}.v",
+                                 f"reuse_layout_{number}", args.yosys)
+            proved &= layout_proof["proven"]
+        for key in proved:
+            reuse[keys[key]] = candidates[keys[key]]
+        print(f"nets of the base proposed for reuse {len(keys)}, proved {len(proof['proven'])}, "
+              f"held by every layout {len(reuse)}")
 
     points = []
     gates = set()

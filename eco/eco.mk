@@ -16,7 +16,7 @@ BASE_TREE = $(BUILD)/base/tree
 BASE_BUILD = $(BASE_TREE)/build
 base_results = $(BASE_BUILD)/rau$(if $(filter b,$(REVISION)),_b)
 
-.PHONY: base base-check partitions-check eco-sources eco-synth eco-cones eco-frozen-list eco-cones-test eco-new-paths
+.PHONY: base base-check partitions-check eco-sources eco-synth eco-cones eco-frozen-list eco-cones-test eco-new-paths eco-picture
 
 base: $(BASE_TREE)/built
 
@@ -134,3 +134,12 @@ eco-new-paths:
 	    > $(top_results)/new_paths_$$(basename $$sdc .sdc).log 2>&1 || { tail -3 $(top_results)/new_paths_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
 	cat $(top_results)/new_paths_*.txt
+
+# the patched region of the layout, the ECO's cells highlighted
+eco_picture = runs/$(TOP)$(if $(filter b,$(REVISION)),_b)_eco_region.png
+
+eco-picture: $(top_results)/final.odb eco/picture_region.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(partition_lefs)" DEF=$(top_results)/final.def CELLS=$(top_results)/eco_cells.txt \
+	  IMAGE=$(eco_picture) openroad -no_init -threads 1 -exit eco/picture_region.tcl > $(top_results)/eco_picture.log 2>&1 \
+	  || { tail -5 $(top_results)/eco_picture.log; exit 1; }
+	grep "picture:" $(top_results)/eco_picture.log

@@ -12,8 +12,8 @@ read_budgets
 set names {}
 set file [open $results/eco_cells.txt]
 foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "added"} {
-    lappend names [lindex $line 1]
+  if {[lindex [split $line " "] 0] eq "added"} {
+    lappend names [lindex [split $line " "] 1]
   }
 }
 close $file

@@ -15,8 +15,8 @@ set micron [$block getDbUnitsPerMicron]
 set names {}
 set file [open $::env(CELLS)]
 foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "added"} {
-    lappend names [lindex $line 1]
+  if {[lindex [split $line " "] 0] eq "added"} {
+    lappend names [lindex [split $line " "] 1]
   }
 }
 close $file
@@ -47,7 +47,7 @@ select -type Inst -name clkbuf_eco_* -highlight 1
 select -type Inst -name u_tile.tile_cycles* -highlight 2
 select -type Inst -name u_ahb.cycles_value* -highlight 2
 select -type Inst -name u_tile.u_count_cg* -highlight 1
-save_image -area $area -resolution 0.05 \
+save_image -area $area -resolution 0.12 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)

@@ -11,8 +11,8 @@ set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set added {}
 set file [open $results/eco_cells.txt]
 foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "added"} {
-    dict set added [lindex $line 1] 1
+  if {[lindex [split $line " "] 0] eq "added"} {
+    dict set added [lindex [split $line " "] 1] 1
   }
 }
 close $file
