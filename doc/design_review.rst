@@ -77,12 +77,31 @@ Register ``TILE_CYCLES``
 ------------------------
 
 Release 1.2 adds the read-only register ``TILE_CYCLES`` and sets ``ID`` bits
-15:8 to ``0x02``. The rows below give the cases that the change must survive
-and the tests that cover them.
+15:8 to ``0x02``, carried into release 1.1's routed tops by an ECO
+(implementation plan, section Late changes by ECO). Rows E1 to E5 come from
+the review of that plan, the others are the cases that the change must
+survive; each names the test or run that covers it.
 
 ====  ============================================  ========  =====================================================  =================================
 id    failing case                                  severity  fix                                                    covered by
 ====  ============================================  ========  =====================================================  =================================
+E1    the base cannot be built from history in a    serious   ``make base`` stops with a message where the           a clean ``make signoff`` whose
+      shallow clone, and a full clone would run               release commit is missing; the tops of release         log shows the base, its checksum
+      the top's flow from the new RTL, whose                  1.2 are made only as base plus ECO, the RTL change     check and the ECO stage, and no
+      synthesis stamp changed                                 is a patch to a copy, and ``TOP_FLOW=full`` alone      top stage from the RTL
+                                                              runs the top's stages
+E2    17 ``ahb_rdata`` bits are constants behind    serious   the ECO gives them port buffers, and their             sign-off of both ECO tops
+      tie cells with no port buffer; once they                constant-output allowances leave the configuration     (structure, electrical)
+      switch, the port buffer check fails
+E3    32 counter flip-flops on one gate and 33      serious   a gate of its own and three new leaf buffers for the   sign-off of both ECO tops (clock
+      ``hclk`` flip-flops on an existing leaf                 counter, three new leaf buffers for the ``hclk``       slew, clocks), ``make
+      break the clock slew limit and move that                registers, each branch fed through a buffer of its     clock-groups``
+      leaf's registers                                        own from the tree; no existing leaf takes a load
+E4    revision B's hold (+1.6 ps) and port          serious   wires of nets that only gain pins are kept, base       whole runs of both ECO tops, the
+      registers (29.1 ps) have no room for a                  cells are locked and held in every repair, new         goals of no slack more than 2 ps
+      router that moves untouched wires or a                  branches leave the tree through a buffer of their      below release 1.1's, ``make
+      resized start cell                                      own, and base paths that the patch takes below the     clock-groups`` and ``make
+                                                              base's own worst slack get buffers only                flat-timing``
 E5    ``rst_n`` falls between a tile's final beat   serious   the core's count has no reset and is held until the    bench ``rst_core`` (``rst_n`` in
       and ``DONE``: the core reset clears the                 next start edge, so ``DONE`` = 1 always comes with     each cycle from the one before
       held count before the fabric side takes it,             its own tile's count; a reset within a cycle of the    the final beat to eight after

@@ -769,15 +769,24 @@ How the cones are found
   are cut at every register, clock gate and partition, and each output of
   the cut netlists (a port, or an input pin of a register, gate or
   partition) is proved equal or found changed, pair by pair
-  (``eco/cones.py``). Synthesis maps the whole top again, so names and gates
-  differ throughout; registers keep their names, and only 36 points changed:
-  the 32 read data bits, ``ahb_readyout`` and the inputs of ``phase_bad``
-  and ``state``. The new registers and clock gate must match a declared
+  (``eco/cones.py``). Each output leaves its cut module through two
+  inverters of its own, since the proof takes the gold value at every
+  matched point and an output that only renamed an inner net would make
+  the points behind a changed one read as equal. Random patterns on the
+  same cuts must agree with every point that the proof passes. Synthesis
+  maps the whole top again, so names and gates differ throughout;
+  registers keep their names, and 37 points changed: the 32 read data
+  bits, ``ahb_readyout``, ``ahb_resp`` and the inputs of ``phase_bad`` and
+  ``state``. The new registers and clock gate must match a declared
   pattern, and any other register that the base lacks stops the step. The
-  fan-in cones of the changed and new points, back to the cuts, are copied
-  into the routed database whole (407 gates); cells of the old cones that
-  then drive nothing are removed, and equal logic of the old cones is not
-  reused.
+  fan-in cones of the changed and new points are copied into the routed
+  database back to the cuts, or to a net of the base that carries the same
+  function: random patterns propose such nets, the proof confirms them
+  against the new netlist, and a second proof on each base layout's own
+  netlist confirms that the layout holds that function under that name,
+  since the base flow's repairs rebuild logic and can keep a net's name
+  while it carries the complement. Cells of the old cones that then drive
+  nothing are removed.
 
 Where new cells go
   Each new cell starts at the mean of the pins it connects to, repeated
