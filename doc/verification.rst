@@ -13,6 +13,17 @@ Each run is one line of plusargs in ``tb/runs.txt``. A run prints a
 ``BENCH PASS`` only when every check passed. A failing run ends with an error
 after its summary, so the simulator's exit code tells the verdict as well.
 
+Release 1.2's sources
+---------------------
+
+Release 1.1's RTL and bench stay in ``rtl/`` and ``tb/``. Release 1.2's
+change to the top's RTL, the bench and the tile control's unit bench is the
+patch ``eco/tile_cycles.patch``, which ``make eco-sources`` applies to a copy
+in ``build/eco/src``, with ``build/eco/design.json`` naming the copy's files.
+``make sim``, ``make unit``, the known-output check and sign-off's function
+checks (``signoff/rau_eco.toml``) read that copy, so the paths below are
+those of the copy in release 1.2.
+
 Running the bench
 -----------------
 
