@@ -16,7 +16,12 @@ BASE_TREE = $(BUILD)/base/tree
 BASE_BUILD = $(BASE_TREE)/build
 base_results = $(BASE_BUILD)/rau$(if $(filter b,$(REVISION)),_b)
 
-.PHONY: base base-check partitions-check eco-sources eco-synth eco-cones eco-frozen-list eco-cones-test eco-new-paths eco-picture
+# the tops' floorplans, and the lane views they were laid out with, are the
+# base's
+LANE_IDENTITY_STAMP_A = $(BASE_BUILD)/rau/floorplan.stamp
+LANE_IDENTITY_STAMP_B = $(BASE_BUILD)/rau_b/floorplan.stamp
+
+.PHONY: base base-check partitions-check eco-sources eco-synth eco-cones eco-frozen-list eco-cones-test eco-new-paths eco-picture eco-power
 
 base: $(BASE_TREE)/built
 
@@ -31,7 +36,8 @@ $(BASE_TREE)/built:
 	$(MAKE) -C $(BASE_TREE) --no-print-directory layouts BUILD=build > $(dir $(BASE_TREE))/layouts.log 2>&1 || { \
 	  tail -20 $(dir $(BASE_TREE))/layouts.log; exit 1; }
 	$(PYTHON) eco/base_check.py --build $(BASE_BUILD) --sums runs/release_1.1_layouts.md5 --record runs/table.csv \
-	  --table $(BASE_TREE)/runs/table.csv --commit $(ECO_BASE_COMMIT) | tee $(dir $(BASE_TREE))/base_check.txt
+	  --table $(BASE_TREE)/runs/table.csv --commit $(ECO_BASE_COMMIT) > $(dir $(BASE_TREE))/base_check.txt; \
+	  status=$$?; cat $(dir $(BASE_TREE))/base_check.txt; exit $$status
 	touch $@
 
 base-check: base
@@ -143,3 +149,13 @@ eco-picture: $(top_results)/final.odb eco/picture_region.tcl
 	  IMAGE=$(eco_picture) openroad -no_init -threads 1 -exit eco/picture_region.tcl > $(top_results)/eco_picture.log 2>&1 \
 	  || { tail -5 $(top_results)/eco_picture.log; exit 1; }
 	grep "picture:" $(top_results)/eco_picture.log
+
+# the tops' workload power against release 1.1's record (the sign-off
+# record of commit 81d7b6e) and the new logic's own share of it
+ECO_BASE_RECORD ?= 81d7b6e
+
+eco-power:
+	@base=$$(git show $(ECO_BASE_RECORD):runs/signoff.csv | awk -F, '$$1 == "rau-$(REVISION)" && $$2 == "power_mw" { print $$3 }'); \
+	[ -n "$$base" ] || { echo "no power_mw of rau-$(REVISION) in the record of $(ECO_BASE_RECORD)"; exit 1; }; \
+	$(PYTHON) eco/power_share.py --instances $(BUILD)/signoff/rau-$(REVISION)/power/instances.tsv \
+	  --cells $(top_results)/eco_cells.txt --report $(BUILD)/signoff/rau-$(REVISION)/report.json --base-mw $$base

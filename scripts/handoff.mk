@@ -140,6 +140,8 @@ LANE_IDENTITY_DEF_A ?= $(BUILD)/rau/final.def
 LANE_IDENTITY_DEF_B ?= $(BUILD)/rau_b/final.def
 LANE_IDENTITY_GDS_A ?= $(BUILD)/rau/final.gds
 LANE_IDENTITY_GDS_B ?= $(BUILD)/rau_b/final.gds
+LANE_IDENTITY_STAMP_A ?= $(BUILD)/rau/floorplan.stamp
+LANE_IDENTITY_STAMP_B ?= $(BUILD)/rau_b/floorplan.stamp
 lane_handoff_files = rau_lane.gds rau_lane.v rau_lane_physical.v rau_lane.spef rau_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),rau_lane_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rau_lane_$(mode)_$(corner).sdc))
@@ -153,7 +155,7 @@ lane-identity-check:
 	@status=0; \
 	$(GDS_PYTHON) scripts/lane_identity.py --def-a $(LANE_IDENTITY_DEF_A) --def-b $(LANE_IDENTITY_DEF_B) \
 	  --gds-a $(LANE_IDENTITY_GDS_A) --gds-b $(LANE_IDENTITY_GDS_B) --lane-gds $(HANDOFF_DIR)/b/rau_lane/rau_lane.gds \
-	  --stamp-a $(BUILD)/rau/floorplan.stamp --stamp-b $(BUILD)/rau_b/floorplan.stamp \
+	  --stamp-a $(LANE_IDENTITY_STAMP_A) --stamp-b $(LANE_IDENTITY_STAMP_B) \
 	  --view $(BUILD)/rau_lane/views/rau_lane.lef --view $(BUILD)/rau_lane/views/rau_lane_slow.lib \
 	  $(foreach file,$(lane_handoff_files),--same "hand-off $(file)" $(HANDOFF_DIR)/a/rau_lane/$(file) $(HANDOFF_DIR)/b/rau_lane/$(file)) \
 	  || status=1; \
