@@ -1,40 +1,40 @@
 name,figure,value
 rau-a,bench_lane_products,4
 rau-a,bench_tile_cycles,65876
-rau-a,bench_tile_end_ns,59951.1
-rau-a,bench_tile_start_ns,1189.7
-rau-a,cell_area_um2,4017.83
+rau-a,bench_tile_end_ns,59954.7
+rau-a,bench_tile_start_ns,1193.3
+rau-a,cell_area_um2,4082.15
 rau-a,core_area_um2,156921
 rau-a,die_area_um2,158917
-rau-a,excepted_endpoints,756
+rau-a,excepted_endpoints,884
 rau-a,exceptions,16
-rau-a,hold_slack_ns,0.015683
+rau-a,hold_slack_ns,0.015803
 rau-a,max_delays_ns,0.8928
 rau-a,period_ns,0.8928
-rau-a,power_mw,239.503
-rau-a,setup_slack_ns,0.012277
-rau-a,synth_cells,10390
+rau-a,power_mw,239.678
+rau-a,setup_slack_ns,0.01297
+rau-a,synth_cells,10678
 rau-a,tile_cycles_per_8_products,32938
-rau-a,timed_endpoints,21527
-rau-a,wire_length_um,684257
+rau-a,timed_endpoints,21823
+rau-a,wire_length_um,705892
 rau-b,bench_lane_products,4
 rau-b,bench_tile_cycles,65876
-rau-b,bench_tile_end_ns,59951.1
-rau-b,bench_tile_start_ns,1189.7
-rau-b,cell_area_um2,3552.68
+rau-b,bench_tile_end_ns,59954.7
+rau-b,bench_tile_start_ns,1193.3
+rau-b,cell_area_um2,3612.06
 rau-b,core_area_um2,150524
 rau-b,die_area_um2,152500
-rau-b,excepted_endpoints,756
+rau-b,excepted_endpoints,884
 rau-b,exceptions,16
-rau-b,hold_slack_ns,0.001567
+rau-b,hold_slack_ns,0.002389
 rau-b,max_delays_ns,0.8928
 rau-b,period_ns,0.8928
-rau-b,power_mw,238.834
-rau-b,setup_slack_ns,0.017719
-rau-b,synth_cells,10390
+rau-b,power_mw,238.995
+rau-b,setup_slack_ns,0.014352
+rau-b,synth_cells,10678
 rau-b,tile_cycles_per_8_products,32938
-rau-b,timed_endpoints,21527
-rau-b,wire_length_um,673769
+rau-b,timed_endpoints,21823
+rau-b,wire_length_um,692396
 rau_lane,bench_lane_products,4
 rau_lane,bench_tile_cycles,65876
 rau_lane,bench_tile_end_ns,59951.1

@@ -233,3 +233,23 @@ global_route,33.4,187.5,0.0,0.0,11.0,6.7,0,-,3410.3,rau,b,4e5a780
 detail_route,19.3,180.5,0.0,0.0,40.2,16.2,0,0,3551.4,rau,b,4e5a780
 trim,12.6,197.7,0.0,0.0,1.9,2.5,0,0,3552.7,rau,b,4e5a780
 final,12.6,197.7,0.0,0.0,1.9,2.5,0,0,3552.7,rau,b,4e5a780
+cts,21.3,159.5,0.0,0.0,-26.2,-26.6,-,-,6431.8,rau_lane,a,3fca9e9
+global_route,21.7,162.7,0.0,0.0,25.3,9.1,0,-,6517.4,rau_lane,a,3fca9e9
+detail_route,28.5,162.9,0.0,0.0,24.4,7.5,-,0,6517.4,rau_lane,a,3fca9e9
+final,28.5,162.9,0.0,0.0,24.4,7.5,-,0,6517.4,rau_lane,a,3fca9e9
+cts,31.2,144.8,0.0,0.0,17.8,-5.8,-,-,1398.8,rau_prefix,a,3fca9e9
+global_route,30.6,147.6,0.0,0.0,40.2,12.3,0,-,1440.6,rau_prefix,a,3fca9e9
+detail_route,44.6,160.5,0.0,0.0,31.8,7.3,-,0,1440.6,rau_prefix,a,3fca9e9
+final,44.6,160.5,0.0,0.0,31.8,7.3,-,0,1440.6,rau_prefix,a,3fca9e9
+cts,41.2,166.4,0.0,0.0,4.2,-12.8,-,-,1414.6,rau_prefix,b,3fca9e9
+global_route,28.2,151.6,0.0,0.0,29.2,4.1,11,-,1490.0,rau_prefix,b,3fca9e9
+detail_route,49.7,167.4,0.0,0.0,37.5,14.3,-,0,1501.9,rau_prefix,b,3fca9e9
+final,49.7,167.4,0.0,0.0,37.5,14.3,-,0,1501.9,rau_prefix,b,3fca9e9
+eco,2.2,195.1,0.0,0.0,5.6,-17.1,0,0,4078.6,rau,a,3fca9e9
+eco_routed,2.2,195.1,0.0,0.0,5.6,-17.1,0,0,4078.6,rau,a,3fca9e9
+eco_repair,11.9,195.1,0.0,0.0,42.1,17.1,0,0,4082.2,rau,a,3fca9e9
+final,11.9,195.1,0.0,0.0,42.1,17.1,0,0,4082.2,rau,a,3fca9e9
+eco,-111.3,193.9,-1497.4,0.0,1.9,-6.2,0,0,3603.3,rau,b,3fca9e9
+eco_routed,-111.3,193.9,-1497.4,0.0,1.9,-6.2,0,0,3603.3,rau,b,3fca9e9
+eco_repair,8.1,193.9,0.0,0.0,1.9,2.9,0,0,3612.1,rau,b,3fca9e9
+final,8.1,193.9,0.0,0.0,1.9,2.9,0,0,3612.1,rau,b,3fca9e9

@@ -20,13 +20,99 @@ review table. `tools/README.rst` names the tools that run each step.
 
 ## Status
 
-Release 1.1 (commit 4e5a780, section Release 1.1) is the signed-off
-release; release 1.0 (commit a7d121c) is the previous one. Release 1.1
-re-fits the outlines to the recovered netlist at the specification's
-utilization, orders scan chains on the clock tree, repairs hold where the
-parasitics are known, trims the top's clock by register group and on the
-pairs that flat timing forms, puts the lane's sum unit behind clock gates
-of its own, and writes hand-off constraints that stand alone.
+Release 1.2 adds the read-only register `TILE_CYCLES` at `0x00C` (the clk
+cycles of the last tile that ended normally) and sets `ID` bits 15:8 to
+`0x02` (interface manual, section Registers). It is made as an ECO on
+release 1.1's routed tops: `make base` rebuilds release 1.1's layouts from
+commit 4e5a780 in a work tree and checks them against the release's DEF
+checksums, and `eco/` holds the RTL change as a patch and the ECO stage
+(implementation plan, section Late changes by ECO; run record
+`runs/rau_eco.rst`). The top's whole flow from the new RTL is not run in
+this release, and the partitions are built as before. Release 1.1 (commit
+4e5a780, section Release 1.1) stays the signed-off release until release
+1.2's release runs have passed; it builds from its commit.
+
+## Release 1.2
+
+One `make signoff` from a clean checkout at commit 3fca9e9 (build folder
+empty) started at 19:48 on 2026-12-26: 35 minutes of layouts (partitions,
+the base, both ECO tops) and 75 minutes of whole runs, which ended at
+21:32. The hand-off step of `make lane-identity` then stopped when the
+machine's disk filled, so `make signoff` did not finish; the project checks
+after it ran again in the same checkout from 21:46 (run record "ECO of
+release 1.2"). The release runs (`signoff run --release`) were not run in
+this session.
+
+| level | whole sign-off at 3fca9e9 | excerpt |
+|---|---|---|
+| `rau_lane` | SIGNOFF PASS, 28 checks | `runs/signoff_rau_lane.txt` |
+| `rau_prefix` revision A | SIGNOFF PASS, 28 checks | `runs/signoff_rau_prefix_a.txt` |
+| `rau_prefix` revision B | SIGNOFF PASS, 28 checks | `runs/signoff_rau_prefix_b.txt` |
+| `rau` revision A (ECO) | SIGNOFF PASS, 30 checks | `runs/signoff_rau_a.txt` |
+| `rau` revision B (ECO) | SIGNOFF OPEN, 29 checks passed; open: the setup goal (pending) | `runs/signoff_rau_b.txt` |
+
+Project checks of that checkout: the base equal to release 1.1 (five DEF
+checksums and the stage rows), the partitions equal to release 1.1's,
+`make measure`, the scan flush, known-output and layout checks in both
+revisions, the lane identity with the hand-off of both revisions, the flat
+drop and the clock groups passed; flat timing passed 20 of 22 items
+(revision B's lanes over the flat arrival bound). Figures of the whole runs
+are in `runs/signoff.csv` (the sign-off command's record of this build) and
+the stage rows of commit 3fca9e9 in `runs/table.csv`. `signoff/pending`
+holds one row, revision B's setup goal.
+
+| bar (release 1.2) | result, clean build at 3fca9e9 | source |
+|---|---|---|
+| tops made only as base plus ECO | base rebuilt from 4e5a780 and equal to the release; no top stage run from the RTL | `make base`, log of `make signoff` |
+| frozen against the base: ports, pins, pin order, outline, placement, clock tree | met in both: cells added 650 / 647, removed 174 / 158 (listed), resized 0, moved 0; nets rerouted 2,582 / 2,597 | whole runs |
+| equivalence with the new netlist and the new RTL | met in both | whole runs |
+| setup no more than 2 ps below release 1.1's | A +13.0 ps (+12.3); B +14.4 ps against +15.7 ps (+17.7): missed, pending | whole runs |
+| hold no more than 2 ps below release 1.1's, none below zero | A +15.8 ps (+15.7), B +2.4 ps (+1.6) | whole runs |
+| port registers within 30 ps of their mean | A 26.1 ps, B 22.2 ps (worst corner) | `make clock-groups` |
+| workload power up by no more than the new logic's share | missed by 0.028 and 0.039 mW: A +0.175 mW against 0.147 mW, B +0.161 mW against 0.122 mW | `make eco-power` |
+| flat timing 22 of 22 | 20 of 22: revision B's lanes 531.6 ps at SS and up to 336.9 ps at FF against 528 and 330 ps | `make flat-timing` |
+| new scan chains within their planned length | clk 1,399, 1,400, 1,400; hclk 232 (ceil(N/C)) | scan flush, layout check |
+
+| figure | release 1.1 (4e5a780) | release 1.2 (3fca9e9) |
+|---|---|---|
+| register map | `ID` bits 15:8 `0x01`, `0x00C` unmapped | `ID` bits 15:8 `0x02`, `TILE_CYCLES` at `0x00C` |
+| top A: placed cells, cell area | 26,982, 4,017.8 um2 | 27,458, 4,082.2 um2 |
+| top B: placed cells, cell area | 24,399, 3,552.7 um2 | 24,888, 3,612.1 um2 |
+| top A / B wire length, um | 684,257 / 673,769 | 705,892 / 692,396 |
+| block power A / B, mW | 239.503 / 238.834 | 239.678 / 238.995 |
+| top A setup / hold, ps | +12.3 / +15.7 | +13.0 / +15.8 |
+| top B setup / hold, ps | +17.7 / +1.6 | +14.4 / +2.4 |
+| port registers A / B, ps | 26.8 / 29.1 | 26.1 / 22.2 |
+| flat drop A / B, % VDD | 1.41 / 1.57 | 1.41 / 1.57 |
+| partitions | | equal to release 1.1 (DEF checksums) |
+
+Open at release 1.2:
+
+- The release runs of the clean checkout at 3fca9e9 have not run.
+- Revision B's worst setup, +14.4 ps against the bar of +15.7 ps, stays
+  pending: the feature bus inputs at the west pins lose it, whose untouched
+  wires the router moved beside the new read data nets; three attempts are
+  in the run record.
+- Revision B's lanes lie over the flat arrival bound (531.6 ps at SS, 336.9
+  ps at FF): the counter's gate is fed from a trunk net on the lanes' path.
+- Both tops' workload power rose by more than the added cells' own power
+  (0.028 and 0.039 mW over).
+- The power table by group (`make power-groups`) stops on the ECO runs,
+  which name a second `final.def` (the frozen start).
+- No level holds spare cells, so a change after the base layers are fixed
+  needs an all-layer ECO as this one.
+- `make ci` does not run `make equiv-rtl-rau_lane` (section Release 1.1).
+
+## Release 1.1
+
+Release 1.1 is commit 4e5a780 and builds from its commit (`make base`
+rebuilds its layouts in a work tree). It re-fits the outlines to the
+recovered netlist at the specification's utilization, orders scan chains
+on the clock tree, repairs hold where the parasitics are known, trims the
+top's clock by register group and on the pairs that flat timing forms,
+puts the lane's sum unit behind clock gates of its own, and writes
+hand-off constraints that stand alone. Release 1.0 (commit a7d121c) is the
+one before.
 
 One `make signoff` from a clean checkout at commit 4e5a780 (build folder
 empty) ran from 10:53 to 12:46 on 2026-12-26: 112 minutes, exit status 0,
@@ -37,11 +123,11 @@ handoff` of both revisions ran inside `make signoff` from the same build:
 
 | level | whole sign-off at 4e5a780 | release run | excerpt |
 |---|---|---|---|
-| `rau_lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `runs/signoff_rau_lane.txt` |
-| `rau_prefix` revision A | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `runs/signoff_rau_prefix_a.txt` |
-| `rau_prefix` revision B | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `runs/signoff_rau_prefix_b.txt` |
-| `rau` revision A | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/signoff_rau_a.txt` |
-| `rau` revision B | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/signoff_rau_b.txt` |
+| `rau_lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `runs/signoff_rau_lane.txt` at 81d7b6e |
+| `rau_prefix` revision A | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `runs/signoff_rau_prefix_a.txt` at 81d7b6e |
+| `rau_prefix` revision B | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `runs/signoff_rau_prefix_b.txt` at 81d7b6e |
+| `rau` revision A | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/signoff_rau_a.txt` at 81d7b6e |
+| `rau` revision B | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/signoff_rau_b.txt` at 81d7b6e |
 
 The release runs' lines are in `runs/signoff_release_1.1.txt`. The
 project's own checks ran in the same `make signoff` and all passed:
@@ -50,8 +136,9 @@ pins, the scan flush, the known-output check and the layout check in both
 revisions, `make lane-identity` (with `make handoff` of both revisions and
 its 36 constraint files), `make flat-timing` (22 of 22 items), `make
 flat-ir` and `make clock-groups`. Figures of the whole runs are in
-`runs/signoff.csv` (the sign-off command's record), and each stage of
-every layout is a row of `runs/table.csv` (rows of commit 4e5a780).
+`runs/signoff.csv` at 81d7b6e (the sign-off command's record of that
+build), and each stage of every layout is a row of `runs/table.csv` (rows
+of commit 4e5a780).
 `signoff/pending` holds no row.
 
 | target (specification) | release 1.1, clean build at 4e5a780 | source |
@@ -97,7 +184,7 @@ Open at release 1.1:
 - Figures that rest on the typical-only SRAM views or on a partition's
   abstract are estimates (marked `est.` in the integration notes).
 
-## Release 1.1
+### Release 1.1 against release 1.0
 
 Release 1.1 is commit 4e5a780, with the layouts of its clean build above;
 later commits change records, documents and the equivalence job's writer
@@ -202,10 +289,12 @@ installed sign-off command `signoff`, which judges every level.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design and bench groups, the lane through global placement and its equivalence proof, the early sign-off of every level, the known-output check, the scan flush, the layout check, and the checks of the flat drop's power tables, the integration figures, the power table by group and the hand-off constraints on their own cases |
-| `make sim` | the top-level testbench, every run of `tb/runs.txt` |
+| `make sim` | the top-level testbench on release 1.2's sources (the patched copy), every run of its `tb/runs.txt` |
 | `make unit` | unit, lane, prefix and top smoke testbenches |
 | `make model` | the reference model against float64 and its own vectors |
-| `make layouts` | every level from synthesis to GDS and hand-off views, both revisions |
+| `make layouts` | the partitions from synthesis to GDS and hand-off views, release 1.1's tops rebuilt from 4e5a780 (`make base`), and both tops of release 1.2 as base plus ECO (`eco/eco.mk`) |
+| `make base` | release 1.1's layouts in a work tree of commit 4e5a780 with that commit's scripts, checked against the release's DEF checksums; stops where the checkout lacks the commit |
+| `make eco-cones`, `make eco-power`, `make eco-new-paths`, `make eco-picture` | the ECO's changed points and cones, the tops' power against release 1.1's and the new cells' share, the worst slack through the new cells, and the picture of the patched region |
 | `make handoff` | `make layouts`, then each revision's GDS, netlists (final, and with physical cells and supply pins), SPEF, LEF, Liberty at slow, typical and fast, and constraints of each mode and corner written from the final layout and checked to stand alone, in `build/handoff/a` and `build/handoff/b`, each with a `MANIFEST.tsv` of sizes, checksums and the commit |
 | `make signoff` | `make layouts`, then the whole sign-off of every level (partitions side by side, then both tops) and the project's own checks: `make measure` and the scan and layout checks of both revisions, `make lane-identity`, `make flat-timing`, `make flat-ir` and `make clock-groups`; it exits non-zero when any of them fails |
 | `make lane-identity` | `make handoff`, then revision B's lanes against revision A's (views, hand-off files, GDS cell, orientation) and the equivalence of B's top netlist with A's |
