@@ -141,7 +141,7 @@ eco-new-paths:
 	done
 	cat $(top_results)/new_paths_*.txt
 
-# the patched region of the layout, the ECO's cells highlighted
+# the patched region of the layout, framed on the ECO's cells
 eco_picture = runs/$(TOP)$(if $(filter b,$(REVISION)),_b)_eco_region.png
 
 eco-picture: $(top_results)/final.odb eco/picture_region.tcl

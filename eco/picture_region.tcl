@@ -8,8 +8,9 @@ foreach view $::env(BLOCK_LEFS) {
 }
 read_def $::env(DEF)
 
-# the cells that the ECO added, highlighted over the region that holds most
-# of them: the register block and the tile control
+# the region that holds most of the cells that the ECO added: the register
+# block and the tile control; the router's picture command draws without
+# highlights outside its window, so the region is framed, not marked
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set names {}
@@ -42,11 +43,6 @@ set area [list [expr {double([lindex $xs $low] - $margin) / $micron}] [expr {dou
   [expr {double([lindex $xs $high] + $margin) / $micron}] [expr {double([lindex $ys $high] + $margin) / $micron}]]
 puts "picture: [llength $names] added cells, region [lmap value $area {format %.1f $value}] um"
 
-select -type Inst -name eco_* -highlight 0
-select -type Inst -name clkbuf_eco_* -highlight 1
-select -type Inst -name u_tile.tile_cycles* -highlight 2
-select -type Inst -name u_ahb.cycles_value* -highlight 2
-select -type Inst -name u_tile.u_count_cg* -highlight 1
 save_image -area $area -resolution 0.12 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

@@ -138,8 +138,8 @@ shift       slow        +360.5 / +59.2         +424.8 / +35.6
 shift       fast        +631.1 / +24.5         +679.7 / +5.6
 ==========  ==========  =====================  =====================
 
-The patched region of revision A, with the cells that the ECO added
-highlighted, is ``runs/rau_eco_region.png`` (``make eco-picture``; revision
+The patched region of revision A, framed on the 90% of the cells that the
+ECO added (the picture does not mark them), is ``runs/rau_eco_region.png`` (``make eco-picture``; revision
 B in ``runs/rau_b_eco_region.png``): most of the patch lies from x = 46 to
 290 um and y = 97 to 192 um, between the register block and the tile
 control, with the port buffers at the west pins.

@@ -294,7 +294,7 @@ installed sign-off command `signoff`, which judges every level.
 | `make model` | the reference model against float64 and its own vectors |
 | `make layouts` | the partitions from synthesis to GDS and hand-off views, release 1.1's tops rebuilt from 4e5a780 (`make base`), and both tops of release 1.2 as base plus ECO (`eco/eco.mk`) |
 | `make base` | release 1.1's layouts in a work tree of commit 4e5a780 with that commit's scripts, checked against the release's DEF checksums; stops where the checkout lacks the commit |
-| `make eco-cones`, `make eco-power`, `make eco-new-paths`, `make eco-picture` | the ECO's changed points and cones, the tops' power against release 1.1's and the new cells' share, the worst slack through the new cells, and the picture of the patched region |
+| `make eco-cones`, `make eco-power`, `make eco-new-paths`, `make eco-picture` | the ECO's changed points and cones, the tops' power against release 1.1's and the new cells' share, the worst slack through the new cells, and the picture of the region that holds the patch |
 | `make handoff` | `make layouts`, then each revision's GDS, netlists (final, and with physical cells and supply pins), SPEF, LEF, Liberty at slow, typical and fast, and constraints of each mode and corner written from the final layout and checked to stand alone, in `build/handoff/a` and `build/handoff/b`, each with a `MANIFEST.tsv` of sizes, checksums and the commit |
 | `make signoff` | `make layouts`, then the whole sign-off of every level (partitions side by side, then both tops) and the project's own checks: `make measure` and the scan and layout checks of both revisions, `make lane-identity`, `make flat-timing`, `make flat-ir` and `make clock-groups`; it exits non-zero when any of them fails |
 | `make lane-identity` | `make handoff`, then revision B's lanes against revision A's (views, hand-off files, GDS cell, orientation) and the equivalence of B's top netlist with A's |
