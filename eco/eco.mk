@@ -5,11 +5,13 @@
 ECO_BASE_COMMIT ?= 4e5a780
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCH = eco/tile_cycles.patch
+# applied in this order: TILE_CYCLES, then the AHB-Lite slave's wait state
+# after hresetn
+ECO_PATCH = eco/tile_cycles.patch eco/fabric_reset.patch
 
 # registers and the clock gate that the change adds; any other register
 # that the base lacks stops the cone step
-ECO_ADDED = u_tile.tile_cycles* u_ahb.cycles_value* u_ahb.phase_cycles u_tile.u_count_cg.u_icg
+ECO_ADDED = u_tile.tile_cycles* u_ahb.cycles_value* u_ahb.phase_cycles u_tile.u_count_cg.u_icg u_ahb.fabric_sample
 
 # release 1.1, built in a work tree of its commit under the build folder
 BASE_TREE = $(BUILD)/base/tree
@@ -63,7 +65,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/sources.stamp
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	cp -r tests/unit $(ECO_SRC)/tests/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) eco/sources.py --copy $(ECO_SRC) --design $(ECO_SRC)/design.json > $@
 
 eco-sources: $(ECO_DIR)/design.json

@@ -1,0 +1,51 @@
+diff --git a/rtl/top/rau.sv b/rtl/top/rau.sv
+index 4f7c1dc..0fddfd4 100644
+--- a/rtl/top/rau.sv
++++ b/rtl/top/rau.sv
+@@ -104,6 +104,7 @@ module rau
+   rau_ahb_slave u_ahb (
+     .hclk              (hclk),
+     .rst_n             (fabric_rst_n),
++    .hresetn           (hresetn),
+     .ahb_sel           (ahb_sel),
+     .ahb_addr          (ahb_addr),
+     .ahb_trans         (ahb_trans),
+diff --git a/rtl/top/rau_ahb_slave.sv b/rtl/top/rau_ahb_slave.sv
+index 2dd1628..072fbaa 100644
+--- a/rtl/top/rau_ahb_slave.sv
++++ b/rtl/top/rau_ahb_slave.sv
+@@ -3,6 +3,7 @@ module rau_ahb_slave
+ (
+   input  logic                      hclk,
+   input  logic                      rst_n,
++  input  logic                      hresetn,
+ 
+   input  logic                      ahb_sel,
+   input  logic [11:0]               ahb_addr,
+@@ -93,6 +94,17 @@ module rau_ahb_slave
+   assign select_bad = ~word_access | ~(select_id | select_control | select_status | select_cycles | select_offset);
+   assign offset_index = {ahb_addr[7], ahb_addr[5:2]};
+ 
++  // hresetn as it stood at the last hclk edge: an address phase taken after
++  // hresetn rises is held while the internal reset ends, one taken while it
++  // is low is not; a single register, since the cycle after the address edge
++  // leaves no room for a second one (see the crossing list of the sign-off
++  // configuration)
++  logic fabric_sample;
++
++  always_ff @(posedge hclk) begin
++    fabric_sample <= hresetn;
++  end
++
+   // address phase, without reset so that a transfer in the first cycle after hresetn rises is kept
+   logic       phase_valid;
+   logic       phase_write;
+@@ -145,7 +157,7 @@ module rau_ahb_slave
+   assign start_refused = busy | core_in_reset;
+   assign control_error = control_state & start_bit & start_refused;
+   assign start_accept = control_state & start_bit & ~start_refused;
+-  assign hold_for_reset = ~rst_n & phase_valid & phase_in_reset;
++  assign hold_for_reset = ~rst_n & phase_valid & phase_in_reset & fabric_sample;
+ 
+   always_ff @(posedge hclk) begin
+     if (!rst_n) begin
