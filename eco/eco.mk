@@ -11,7 +11,7 @@ ECO_PATCH = eco/tile_cycles.patch eco/fabric_reset.patch
 
 # registers and the clock gate that the change adds; any other register
 # that the base lacks stops the cone step
-ECO_ADDED = u_tile.tile_cycles* u_ahb.cycles_value* u_ahb.phase_cycles u_tile.u_count_cg.u_icg u_ahb.fabric_sample
+ECO_ADDED = u_tile.tile_cycles* u_ahb.cycles_value* u_ahb.phase_cycles u_tile.u_count_cg.u_icg u_ahb.u_fabric_sample.*
 
 # release 1.1, built in a work tree of its commit under the build folder
 BASE_TREE = $(BUILD)/base/tree
@@ -71,7 +71,9 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/sources.stamp
 eco-sources: $(ECO_DIR)/design.json
 
 # the changed RTL with the release's synthesis settings
-eco_rtl = $(addprefix $(ECO_SRC)/,$(rtl.rau))
+# with the source files that the patches add
+ECO_NEW_RTL = rtl/common/rau_level_sample.sv
+eco_rtl = $(addprefix $(ECO_SRC)/,$(rtl.rau) $(ECO_NEW_RTL))
 
 $(ECO_DIR)/rau/synth.stamp: $(ECO_DIR)/design.json
 	$(call stamp,$(eco_rtl) $(call sdc,rau) $(SYNTH_SCRIPT))
