@@ -262,8 +262,11 @@ def sha256(path):
 
 
 def layout_of(report, build, path):
-    """The final DEF that the run read, under BUILD, checked against the run's own hash."""
-    finals = [name for name in report["inputs"] if name.endswith("/final.def")]
+    """The final DEF that the run read, under BUILD, checked against the run's own hash.
+    A level's layout stands directly in its folder of the build (build/LEVEL/final.def);
+    an ECO's run also reads the start of its frozen check, a layout further down
+    (build/base/...), which is not the layout that it judges."""
+    finals = [name for name in report["inputs"] if name.endswith("/final.def") and len(Path(name).parts) == 3]
     if len(finals) != 1:
         raise InputError(f"{path}: {len(finals)} final.def inputs, not one")
     relative = Path(finals[0])

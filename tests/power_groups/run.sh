@@ -45,6 +45,16 @@ allowance=$(figure sram_allowance block-b_mw)
   && [ "$allowance" = 22.0000 ] && [ -s $work/out/power_groups.rst ] && grep -q '^rau_lane,u_value.u_ring_cg.u_icg,1,0$' $work/out/clock_gates.csv
 check $? "good runs: block A $total_a mW, lane hold cells $hold mW, top delay steps $trim mW, allowance B $allowance mW"
 
+# an ECO's run that also read the start of its frozen check: the layout is
+# still the one in the level's own folder
+fresh
+sed 's|^  "build/top_a/final.def"|  "build/base/tree/build/top_a/final.def": "0000000000000000000000000000000000000000000000000000000000000000",\n&|' \
+  $cases/good/signoff/rau-a/report.json > $work/case/signoff/rau-a/report.json
+run $work/case
+status=$?
+[ $status = 0 ] && [ "$(figure total block-a_mw)" = 40.8280 ] && grep -q 'build/base/tree' $work/case/signoff/rau-a/report.json
+check $? "ECO run with its frozen start: exit $status"
+
 # a row cut short in the lane's power table
 fresh
 cp $cases/bad/instances.tsv $work/case/signoff/rau_lane/power/instances.tsv
