@@ -281,7 +281,7 @@ answers ERROR. The change was made as an ECO on release 1.1's routed tops
 - a new netlist, SPEF, GDS and timing views of the top in both revisions,
   about 600 cells more, with all 32 bits of ``ahb_rdata`` now driven by
   logic and a port buffer;
-- two scan chains longer: the ``clk`` chains of the top hold 1,400, 1,400
+- the top's four scan chains longer: the ``clk`` chains of the top hold 1,400, 1,400
   and 1,399 registers and the ``hclk`` chain 232, still below the lanes'
   2,239, so a full load takes as many shift cycles as before.
 

@@ -25,12 +25,12 @@ port                   dir    bits   clock   meaning
 ``pf_kv``              in     1      clk     0 key row, 1 value row
 ``cand_valid``         in     1      clk     candidate beat
 ``cand_ready``         out    1      clk
-``cand_data``          in     256    clk     beat 0 ``q``, beat 1 ``k``, beat 2 ``v``
+``cand_data``          in     256    clk     beat 0 ``q``, beat 1 ``k``, beat 2 ``v``, element ``i`` at ``8i+7:8i``
 ``cand_user``          in     4      clk     user number, read on beat 0
 ``cand_last``          in     1      clk     read on beat 2: the tile's last candidate
 ``res_valid``          out    1      clk     result beat
 ``res_ready``          in     1      clk
-``res_data``           out    256    clk     beat 0 elements 0 to 15, beat 1 elements 16 to 31 (BF16)
+``res_data``           out    256    clk     beat 0 elements 0 to 15, beat 1 elements 16 to 31 (BF16), element ``16b+j`` of beat ``b`` at ``16j+15:16j``
 ``res_id``             out    8      clk     candidate number in the tile
 ``res_last``           out    1      clk     beat 1 of the tile's last result
 ``ahb_sel``            in     1      hclk    HSEL
@@ -69,13 +69,15 @@ cycles, as AHB-Lite requires.
 address    name             access  fields
 =========  ===============  ======  ===========================================================
 ``0x000``  ``ID``           RO      31:16 ``0x5241``, 15:8 revision ``0x02``, 7:0 ``P``
-``0x004``  ``CTRL``         WO      0 ``START``: writing 1 starts a tile; reads 0
+``0x004``  ``CTRL``         WO      0 ``START``: writing 1 starts a tile; bits 31:1 are ignored; reads 0
 ``0x008``  ``STATUS``       RO      0 ``BUSY``, 1 ``DONE``, 2 ``CORE_RESET``
 ``0x00C``  ``TILE_CYCLES``  RO      31:0 ``clk`` cycles of the last tile that set ``DONE``
 ``0x040``  ``OFFSET0``      RW      9:0 window start of user 0
 ...        ...              ...     ...
 ``0x080``  ``OFFSET16``     RW      9:0 end of user 15's window; ``0x040 + 4u`` for ``OFFSETu``
 =========  ===============  ======  ===========================================================
+
+Bits outside the fields read 0 and are ignored on write.
 
 This is the register map of release 1.2. Release 1.1 has ``ID`` bits 15:8 =
 ``0x01`` and no register at ``0x00C``, where every access answers ERROR as at
@@ -85,8 +87,16 @@ any unmapped address. Software tells the two maps apart by ``ID`` bits 15:8.
 result beat has been accepted, or when the core is reset. ``DONE`` is set when
 a tile ends normally and cleared by the next ``START`` and by ``hresetn``.
 ``CORE_RESET`` is 1 while the core domain is in reset, as seen from ``hclk``.
+``BUSY`` clears and ``DONE`` is set at the same ``hclk`` edge, at most 4
+``hclk`` cycles after the end edge. ``CORE_RESET`` reads 1 within 4 ``hclk``
+cycles after ``rst_n`` falls and ``BUSY`` 0 within 5, and ``CORE_RESET`` reads
+0 again only when a ``START`` would start its tile. A ``START`` answered OKAY
+before ``CORE_RESET`` shows a core reset that has begun is cancelled by it:
+``BUSY`` clears and no tile starts.
 A write of ``START`` is answered from ``BUSY`` and ``CORE_RESET`` as a read of
 ``STATUS`` in the same cycle would show them.
+A read returns the register as it stands in its data phase, so a ``STATUS``
+read right behind a ``START`` answered OKAY shows ``BUSY`` = 1.
 The offset words are not cleared by any reset. Their value after power-up is
 undefined, and software writes all 17 before the first tile.
 
@@ -122,7 +132,7 @@ Access outcomes
   write of ``START`` = 1, ``BUSY`` = 0, core out of reset  OKAY, the tile starts
   write of ``START`` = 1, ``BUSY`` = 1                     ERROR, no effect
   write of ``START`` = 1, ``CORE_RESET`` = 1                ERROR, no effect
-  write of 0 to ``CTRL``                                   OKAY, no effect
+  write to ``CTRL`` with ``START`` = 0                     OKAY, no effect
   write to ``ID``, ``STATUS`` or ``TILE_CYCLES``           ERROR, no effect
   unmapped address, ``ahb_size`` other than word,          ERROR, no effect
   address not word-aligned
@@ -139,7 +149,9 @@ First access after ``hresetn``
   that, ``ahb_readyout`` is held low until it has, and the access then
   completes normally: a write takes effect and a read returns the register.
   An access whose address phase is in the first cycle therefore takes two
-  wait states.
+  wait states, and a write to ``CTRL`` three. If ``hresetn`` falls again
+  before that edge, the held access is dropped at the first edge of the new
+  reset, as any open transfer.
 
 Tile operation
 --------------
@@ -151,7 +163,9 @@ Tile operation
 3. Send the candidates, three beats each, with ``cand_last`` on the third
    beat of the last one. The 256th candidate ends the list whether or not it
    carries ``cand_last``. ``cand_ready`` is low while no tile runs and once
-   the list has ended.
+   the list has ended. The port takes a candidate's three beats back to back
+   and then holds ``cand_ready`` low for 12 cycles while the candidate goes to
+   its lane, so it takes at most one candidate every 15 ``clk`` cycles.
 4. Results leave in candidate order, two beats each, ``res_id`` giving the
    candidate number and ``res_last`` marking the tile's final beat. ``BUSY``
    then clears and ``DONE`` is set.
@@ -160,8 +174,9 @@ Requests that meet on one resource
   ==================================================  =================================================
   case                                                outcome
   ==================================================  =================================================
-  prefix fill while a tile runs                       ``pf_ready`` stays low from the copy of the
-                                                      offset table to the tile's end; the fill waits
+  prefix fill while a tile runs                       ``pf_ready`` falls at the ``clk`` edge after
+                                                      the copy of the offset table and stays low to
+                                                      the tile's end; the fill waits
   fill of a row that a tile will read                 the tile reads the row as last written before
                                                       ``pf_ready`` fell
   offset write while a tile runs                      ERROR, table unchanged (see Registers)
@@ -179,11 +194,12 @@ Each reset is asynchronous and is synchronized inside. Minimum lengths and
 their effects are given in the implementation plan, section Clocks, resets
 and modes.
 
-- From the second ``clk`` edge after ``rst_n`` falls, ``pf_ready``,
-  ``cand_ready`` and ``res_valid`` are low, and they stay low until the
-  fourth ``clk`` edge after ``rst_n`` rises. A beat that moved before then
-  belongs to the aborted tile and is lost. A running tile ends without
-  ``DONE``, and ``TILE_CYCLES`` keeps its value.
+- ``pf_ready``, ``cand_ready`` and ``res_valid`` fall at the first ``clk``
+  edge after ``rst_n`` falls and stay low at least until the fourth ``clk``
+  edge after it rises, so no beat moves in between. A candidate or result
+  beat that moved at that first edge belongs to the aborted tile and is lost;
+  a fill beat that moved then is written. The prefix rows keep their values.
+  A running tile ends without ``DONE``, and ``TILE_CYCLES`` keeps its value.
 - ``rst_n`` does not clear the count of a tile that has ended. If ``rst_n``
   falls after the first ``clk`` edge that follows a tile's end edge, ``DONE``
   is still set, with that tile's count. This holds at the clock frequencies
@@ -201,9 +217,9 @@ and modes.
   ``DONE`` with its full count. A tile that ends while ``hresetn`` is low sets
   neither, and one that ends in between may set both or neither.
 - ``fb_rst_n`` alone clears the two feature bus stages. ``fbe_valid`` and
-  ``fbw_credit`` are low from the first ``clk`` edge after ``fb_rst_n`` falls,
-  and the stages take flits and credits again from the fourth ``clk`` edge
-  after it rises. Flits and credits that arrive while the stages are in reset
+  ``fbw_credit`` fall at the first ``clk`` edge after ``fb_rst_n`` falls, and
+  a flit or credit at the fourth ``clk`` edge after it rises, or later, is
+  taken. Flits and credits that arrive while the stages are in reset
   are dropped. ``rst_n`` and ``hresetn`` never touch the feature bus, and
   ``fb_rst_n`` changes no register.
 

@@ -123,8 +123,9 @@ goes to lane ``n mod 4`` and gets result id ``n``. A pass gives each lane its
 next candidate. Lanes without a candidate in a tile's last pass sit out of it.
 
 The prefix partition streams, for each pass, the prefix rows from the lowest
-window start to the highest window end of the lanes in the pass, then one self
-slot. Each streamed row carries one active bit for each lane (the row lies in
+window start to the highest window end of the lanes in the pass whose windows
+hold rows (offsets above 512 taken as 512), then one self slot. A pass in
+which no window holds rows streams the self slot alone. Each streamed row carries one active bit for each lane (the row lies in
 that lane's window), and the self slot is active for every lane in the pass.
 A row takes ``32/P`` cycles (``P`` key elements and ``P`` value elements a
 cycle, one beat), so a full pass of 512 rows takes ``513 * 32/P`` cycles. In
@@ -147,8 +148,9 @@ passes never overwrite a capture that is still being normalized, and results
 that the output cannot take stall the schedule and are never dropped.
 
 Throughput
-  ``tile_cycles`` counts core cycles from the first candidate beat accepted
-  to the last result beat accepted, with the prefix already filled, the
+  ``tile_cycles`` counts the ``clk`` edges after the one at which the first
+  candidate beat moves, up to and including the one at which the last result
+  beat moves, with the prefix already filled, the
   offset table written and ``res_ready`` held high. For 64 candidates of one
   user against 512 rows it is at most ``35,000 * 8/P``. The 1,024-cycle prefix
   fill does not scale with ``P`` and is not counted. The register
@@ -563,8 +565,9 @@ Resets
   ``rst_n``       32 ``clk`` cycles and          clears the core, the partitions and any
                   8 ``hclk`` cycles              tile, but not the count of a tile that has
                                                  ended; the registers keep their values,
-                                                 ``TILE_CYCLES`` included, and START during
-                                                 it answers ERROR
+                                                 ``TILE_CYCLES`` included, the prefix rows
+                                                 keep their values, and START during it
+                                                 answers ERROR
   ``hresetn``     8 ``hclk`` cycles and          clears the AHB-Lite slave and its control
                   8 ``clk`` cycles               state, ``DONE`` and ``TILE_CYCLES``; the
                                                  configuration words keep their values, and

@@ -21,7 +21,7 @@ review table. `tools/README.rst` names the tools that run each step.
 ## Status
 
 Release 1.2 adds the read-only register `TILE_CYCLES` at `0x00C` (the clk
-cycles of the last tile that ended normally) and sets `ID` bits 15:8 to
+cycles of the last tile that set `DONE`) and sets `ID` bits 15:8 to
 `0x02` (interface manual, section Registers). It is made as an ECO on
 release 1.1's routed tops: `make base` rebuilds release 1.1's layouts from
 commit 4e5a780 in a work tree and checks them against the release's DEF
