@@ -119,6 +119,13 @@ unknown values                 control outputs and valid result beats carry no X
 watchdog                       a clock-cycle limit for each run, which prints the step it stopped in
 =============================  =================================================================
 
+The result, candidate and fill checks apply at every ``clk`` edge, the first
+after ``rst_n`` falls included, since the core's reset acts only from the
+next edge and a beat there still belongs to the tile. Before both ``rst_n``
+and ``hresetn`` have been through one reset, the ports can still show the
+simulator's start state, so at the first edge after that first fall of
+``rst_n`` a beat is counted and not judged.
+
 Reserved register bits are not checked. The bench keeps the data of idle
 inputs, ``cand_user`` outside beat 0 and ``cand_last`` outside beat 2 random,
 so that a design that reads them is found.

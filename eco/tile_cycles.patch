@@ -177,7 +177,7 @@ index 0aa0d2d..ba02eba 100644
 +
  endmodule
 diff --git a/tb/rau_tb.sv b/tb/rau_tb.sv
-index ceab1c4..38f0f9c 100644
+index 1597505..3c2ad54 100644
 --- a/tb/rau_tb.sv
 +++ b/tb/rau_tb.sv
 @@ -7,9 +7,10 @@ module rau_tb;
@@ -202,9 +202,9 @@ index ceab1c4..38f0f9c 100644
    // driver modes
    localparam int RATE_FULL = 0;
    localparam int RATE_RANDOM = 1;
-@@ -188,6 +192,18 @@ module rau_tb;
-   longint unsigned last_fill_cycle;
-   int edge_one_beats;
+@@ -190,6 +194,18 @@ module rau_tb;
+   bit core_reset_once;
+   bit fabric_reset_once;
  
 +  // tile cycle count: from the start edge, at which cand_ready first rises in
 +  // a tile, to the edge at which the final result beat moves
@@ -221,7 +221,7 @@ index ceab1c4..38f0f9c 100644
    // fill driver state
    bit fill_run;
    int fill_next;
-@@ -295,6 +311,7 @@ module rau_tb;
+@@ -297,6 +313,7 @@ module rau_tb;
    endfunction
  
    task automatic finish_bench();
@@ -229,7 +229,7 @@ index ceab1c4..38f0f9c 100644
      $display("run %s: %0d checks, %0d failed", test_name, checks, failures);
      if (failures == 0) begin
        $display("BENCH PASS");
-@@ -407,6 +424,7 @@ module rau_tb;
+@@ -409,6 +426,7 @@ module rau_tb;
  
    // core monitor: reset window, handshakes and the result scoreboard
    always @(negedge rst_n) begin
@@ -237,7 +237,7 @@ index ceab1c4..38f0f9c 100644
      core_fall_seen = 1'b1;
      core_window = 1'b1;
      core_armed = 1'b1;
-@@ -438,6 +456,7 @@ module rau_tb;
+@@ -443,6 +461,7 @@ module rau_tb;
        if (core_low_edges == 1) begin
          cand_open = 1'b0;
          res_open = 1'b0;
@@ -245,7 +245,7 @@ index ceab1c4..38f0f9c 100644
          fill_closed = 1'b0;
          fill_closing = 1'b0;
        end
-@@ -481,6 +500,13 @@ module rau_tb;
+@@ -487,6 +506,13 @@ module rau_tb;
        end
      end
  
@@ -259,7 +259,7 @@ index ceab1c4..38f0f9c 100644
      // candidate port
      if (core_armed && cand_valid && cand_ready === 1'b1) begin
        if (!cand_open) begin
-@@ -527,6 +553,11 @@ module rau_tb;
+@@ -531,6 +557,11 @@ module rau_tb;
            fill_closing = 1'b0;
            last_res_cycle = cycle;
            last_res_time = $realtime;
@@ -271,7 +271,7 @@ index ceab1c4..38f0f9c 100644
          end
        end
      end
-@@ -693,7 +724,10 @@ module rau_tb;
+@@ -697,7 +728,10 @@ module rau_tb;
    end
  
    // fabric monitor
@@ -282,7 +282,7 @@ index ceab1c4..38f0f9c 100644
      fabric_fall_seen = 1'b1;
      fabric_window = 1'b1;
      fabric_armed = 1'b1;
-@@ -752,6 +786,8 @@ module rau_tb;
+@@ -757,6 +791,8 @@ module rau_tb;
    ahb_xfer_t ahb_queue [0:63];
    logic ahb_result_resp [0:63];
    logic [31:0] ahb_result_data [0:63];
@@ -291,7 +291,7 @@ index ceab1c4..38f0f9c 100644
    int ahb_issued;
    int ahb_taken;
    int ahb_done;
-@@ -778,6 +814,7 @@ module rau_tb;
+@@ -783,6 +819,7 @@ module rau_tb;
    always @(posedge hclk) begin : ahb_engine
      bit hready;
      bit resp;
@@ -299,7 +299,7 @@ index ceab1c4..38f0f9c 100644
      hready = (ahb_ready === 1'b1);
  
      // data phase
-@@ -807,6 +844,7 @@ module rau_tb;
+@@ -812,6 +849,7 @@ module rau_tb;
          end
          ahb_result_resp[dp_ticket % 64] = resp;
          ahb_result_data[dp_ticket % 64] = ahb_rdata;
@@ -307,7 +307,7 @@ index ceab1c4..38f0f9c 100644
          dp_active = 1'b0;
          ahb_done++;
        end
-@@ -959,6 +997,49 @@ module rau_tb;
+@@ -964,6 +1002,49 @@ module rau_tb;
      reg_expect(ADDR_STATUS, {30'd0, done, busy}, 32'h3);
    endtask
  
@@ -357,7 +357,7 @@ index ceab1c4..38f0f9c 100644
    task automatic wait_tile_end(input string what);
      bit busy;
      bit done;
-@@ -966,7 +1047,7 @@ module rau_tb;
+@@ -971,7 +1052,7 @@ module rau_tb;
      int reads;
      reads = 0;
      do begin
@@ -366,7 +366,7 @@ index ceab1c4..38f0f9c 100644
        reads++;
      end while (busy && reads < 12);
      check(!busy, $sformatf("STATUS.BUSY still set after the last result (%s)", what));
-@@ -1032,7 +1113,10 @@ module rau_tb;
+@@ -1037,7 +1118,10 @@ module rau_tb;
      start_tile(RESP_OKAY, resp);
      expect_status(1'b1, 1'b0, what);
      cand_run = 1'b1;
@@ -378,7 +378,7 @@ index ceab1c4..38f0f9c 100644
      check(tile_beats == 3 * res_total, $sformatf("%0d candidate beats moved, %0d sent", tile_beats, 3 * res_total));
      stop_candidates();
      wait_tile_end(what);
-@@ -1155,6 +1239,43 @@ module rau_tb;
+@@ -1160,6 +1244,43 @@ module rau_tb;
      end
    endtask
  
@@ -422,10 +422,10 @@ index ceab1c4..38f0f9c 100644
    // feature bus driver and checker
    always @(negedge fb_rst_n) begin
      fbus_fall_seen = 1'b1;
-@@ -1294,6 +1415,15 @@ module rau_tb;
-     fill_moves = 0;
-     last_fill_cycle = 0;
+@@ -1301,6 +1422,15 @@ module rau_tb;
      edge_one_beats = 0;
+     core_reset_once = 1'b0;
+     fabric_reset_once = 1'b0;
 +    cand_ready_before = 1'b0;
 +    count_started = 1'b0;
 +    start_edge_cycle = 0;
@@ -438,7 +438,7 @@ index ceab1c4..38f0f9c 100644
      fill_run = 1'b0;
      fill_next = 0;
      fill_to = 0;
-@@ -1328,6 +1458,7 @@ module rau_tb;
+@@ -1335,6 +1465,7 @@ module rau_tb;
      ahb_issued = 0;
      ahb_taken = 0;
      ahb_done = 0;
@@ -446,7 +446,7 @@ index ceab1c4..38f0f9c 100644
      ahb_hold = 1'b0;
      ap_active = 1'b0;
      ap_xfer = '0;
-@@ -1376,6 +1507,7 @@ module rau_tb;
+@@ -1383,6 +1514,7 @@ module rau_tb;
      read_id(1'b1);
      wait_core_reset(1'b0, "after bring-up");
      expect_status(1'b0, 1'b0, "after bring-up");
@@ -454,7 +454,7 @@ index ceab1c4..38f0f9c 100644
      clk_mid(8);
      fbus_check = 1'b1;
    endtask
-@@ -1453,6 +1585,26 @@ module rau_tb;
+@@ -1460,6 +1592,26 @@ module rau_tb;
      res_mode = READY_RANDOM;
      res_rate = 60;
      run_tile("short passes with random stalls");
@@ -481,7 +481,7 @@ index ceab1c4..38f0f9c 100644
    endtask
  
    task automatic test_mixed();
-@@ -1669,6 +1821,27 @@ module rau_tb;
+@@ -1676,6 +1828,27 @@ module rau_tb;
        small_tile($sformatf("small tile after rst_n in result beat %0d", beat));
      end
  
@@ -509,7 +509,7 @@ index ceab1c4..38f0f9c 100644
      // rst_n while START crosses to the core
      for (int delay = 0; delay < 4; delay++) begin
        stage = $sformatf("rst_n %0d hclk cycles after START", delay);
-@@ -1722,6 +1895,69 @@ module rau_tb;
+@@ -1729,6 +1902,69 @@ module rau_tb;
      $display("feature bus: %0d flits and %0d credits checked", fbus_flits, fbus_credits);
    endtask
  
@@ -579,7 +579,7 @@ index ceab1c4..38f0f9c 100644
    task automatic test_rst_fabric();
      bit resp;
      logic [31:0] value;
-@@ -1813,6 +2049,22 @@ module rau_tb;
+@@ -1820,6 +2056,22 @@ module rau_tb;
      stop_candidates();
      wait_tile_end(stage);
      check_offsets("offsets after hresetn during a tile");
@@ -602,7 +602,7 @@ index ceab1c4..38f0f9c 100644
      $display("feature bus: %0d flits and %0d credits checked", fbus_flits, fbus_credits);
    endtask
  
-@@ -1885,13 +2137,18 @@ module rau_tb;
+@@ -1892,13 +2144,18 @@ module rau_tb;
      fbus_check = 1'b1;
      fbus_check_from = 16;
  
@@ -622,7 +622,7 @@ index ceab1c4..38f0f9c 100644
      stage = "fill";
      fill_rows(0, 1024, 100);
      write_offsets();
-@@ -1915,7 +2172,7 @@ module rau_tb;
+@@ -1922,7 +2179,7 @@ module rau_tb;
      logic [31:0] value;
      int tickets [4];
      ahb_xfer_t x;
@@ -631,7 +631,7 @@ index ceab1c4..38f0f9c 100644
      load_case("small");
      bring_up();
      stage = "fill";
-@@ -1926,6 +2183,7 @@ module rau_tb;
+@@ -1933,6 +2190,7 @@ module rau_tb;
      reg_expect(ADDR_ID, {ID_CODE, ID_REVISION, 8'(lane_products)}, 32'hffffffff);
      reg_expect(ADDR_STATUS, 32'h0, 32'h7);
      reg_expect(ADDR_CTRL, 32'h0, 32'h1);
@@ -639,7 +639,7 @@ index ceab1c4..38f0f9c 100644
  
      // offset words
      stage = "offset words";
-@@ -1959,11 +2217,13 @@ module rau_tb;
+@@ -1966,11 +2224,13 @@ module rau_tb;
      stage = "write to ID and STATUS";
      reg_write(ADDR_ID, 32'hffffffff, RESP_ERROR, resp);
      reg_write(ADDR_STATUS, 32'hffffffff, RESP_ERROR, resp);
@@ -654,7 +654,7 @@ index ceab1c4..38f0f9c 100644
      foreach (unmapped[i]) begin
        reg_write(unmapped[i], 32'h1, RESP_ERROR, resp);
        ahb_do(word_xfer(1'b0, unmapped[i], '0, RESP_ERROR), resp, value);
-@@ -2049,6 +2309,8 @@ module rau_tb;
+@@ -2056,6 +2316,8 @@ module rau_tb;
      for (int u = 0; u < 17; u += 5) begin
        reg_write(ADDR_OFFSET + 12'(4 * u), {22'd0, ~offset_mem[u]}, RESP_ERROR, resp);
      end
@@ -663,7 +663,7 @@ index ceab1c4..38f0f9c 100644
      reg_write(ADDR_CTRL, 32'h0, RESP_OKAY, resp);
      check_offsets("offsets after writes while busy");
      expect_status(1'b1, 1'b0, stage);
-@@ -2062,6 +2324,14 @@ module rau_tb;
+@@ -2069,6 +2331,14 @@ module rau_tb;
      // the next START clears DONE
      small_tile("tile after a finished tile");
  
@@ -678,7 +678,7 @@ index ceab1c4..38f0f9c 100644
      // START during a core reset
      stage = "START in core reset";
      fork
-@@ -2119,6 +2389,17 @@ module rau_tb;
+@@ -2126,6 +2396,17 @@ module rau_tb;
        end
      join
  
