@@ -16,10 +16,15 @@ after its summary, so the simulator's exit code tells the verdict as well.
 Release 1.2's sources
 ---------------------
 
-Release 1.1's RTL and bench stay in ``rtl/`` and ``tb/``. Release 1.2's
-change to the top's RTL, the bench and the tile control's unit bench is the
-patch ``eco/tile_cycles.patch``, which ``make eco-sources`` applies to a copy
-in ``build/eco/src``, with ``build/eco/design.json`` naming the copy's files.
+Release 1.1's RTL and bench stay in ``rtl/`` and ``tb/``. Release 1.2
+changes them by two patches, which ``make eco-sources`` applies in this order
+to a copy in ``build/eco/src``, with ``build/eco/design.json`` naming the
+copy's files. ``eco/tile_cycles.patch`` adds ``TILE_CYCLES`` and the new ``ID``
+revision to the top's RTL, the bench and the tile control's unit bench.
+``eco/fabric_reset.patch`` makes the AHB-Lite slave sample ``hresetn`` at each
+``hclk`` edge, so that it holds only an address phase taken after
+``hresetn`` rose, and adds the bench's test of transfers offered during
+``hresetn``.
 ``make sim``, ``make unit``, the known-output check and sign-off's function
 checks (``signoff/rau_eco.toml``) read that copy, so the paths below are
 those of the copy in release 1.2.
@@ -98,7 +103,14 @@ AHB-Lite responses             the outcome of every access against the access-ou
                                (none, one for a write to ``CTRL``, two for an access in the first
                                cycle after ``hresetn``), and an ERROR in exactly two cycles, the
                                first with ``ahb_readyout`` low (also as assertions)
-fabric reset                   ``ahb_readyout`` high at every ``hclk`` edge while ``hresetn`` is low
+fabric reset                   ``ahb_readyout`` high at every ``hclk`` edge from the second after
+                               ``hresetn`` falls until it rises. Where ``rst_fabric`` offers
+                               transfers during ``hresetn``, it is also high at the first edge
+                               unless a data phase is open there, and each transfer ends with OKAY
+                               and no effect: at once if it was sampled while ``hresetn`` was
+                               low, at the edge after the reset's first edge if it was open
+                               there. No offset word changes and ``cand_ready`` stays low, since
+                               no tile starts.
 ``TILE_CYCLES``                the bench counts each tile's ``clk`` edges from its start edge (the
                                edge at which ``cand_ready`` first rises in the tile) to the edge at
                                which its final result beat moves; ``TILE_CYCLES`` is read in the
@@ -182,7 +194,17 @@ run             case      what it does
 ``rst_fabric``  small     ``hresetn`` alone with a read, and with a write followed by a read, in
                           the first cycle after it. An offset write ending at the first edge
                           after ``hresetn`` falls takes effect, a ``START`` held by its wait state
-                          has none. ``hresetn`` 0, 2 and 4
+                          has none. ``hresetn`` at its minimum length while a ``STATUS`` read,
+                          an ``OFFSET0`` write and ``START`` are offered at every edge from the
+                          third after the fall, with a candidate waiting on the port, and a
+                          read of ``OFFSET0`` in the first cycle after the rise (two wait
+                          states, old value). ``hresetn`` falling again between the second and
+                          third edges after it rose, with an ``OFFSET0`` write and ``START``
+                          sampled at the first edge of the second reset, and with an
+                          ``OFFSET0`` write sampled at the first edge after the rise and
+                          ``START`` at the second, each still in its wait states when
+                          ``hresetn`` falls again. A tile with exact results follows.
+                          ``hresetn`` 0, 2 and 4
                           ``hclk`` cycles after ``START``, with the tile run or started again as
                           ``BUSY`` tells. Offsets written while the core is in reset, after a
                           tile under another table was aborted, and ``START`` refused then.
@@ -237,8 +259,13 @@ O3, ``tile_cycles`` definition              ``workload`` (``FIGURE tile_cycles``
 O4, next ``q`` timing                       ``short``, ``jagged``, ``mixed`` (windows of 0 to 512 rows)
 L1, feature bus on its own reset            ``rst_core``, ``rst_fabric``, ``rst_all`` (no flit or
                                             credit lost), ``fbus``
-L2, first AHB access after ``hresetn``      ``rst_fabric``, ``rst_all``, and the start of every run
-L3, no beat at the edge after reset         ``rst_core`` (each beat of a candidate, a fill and a result)
+L2, first AHB access after ``hresetn``      ``rst_fabric`` (also transfers offered while ``hresetn``
+                                            is low and at the first edge of an ``hresetn`` that
+                                            falls again before the slave has left the last),
+                                            ``rst_all``, and the start of every run
+L3, no beat at the edge after reset         ``rst_core`` (each beat of a candidate, a fill and a
+                                            result, with the port checks also at the first edge
+                                            after ``rst_n`` falls)
 L4, configuration handshake under one       ``rst_core``, ``rst_fabric``, ``rst_all``, ``ahb``
 reset
 L5, gated registers reset                   ``rst_all`` from a random or unknown start, and the start
