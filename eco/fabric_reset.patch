@@ -88,7 +88,7 @@ index 2dd1628..3267063 100644
    always_ff @(posedge hclk) begin
      if (!rst_n) begin
 diff --git a/tb/rau_tb.sv b/tb/rau_tb.sv
-index 3c2ad54..cadd11b 100644
+index 3c2ad54..2344b55 100644
 --- a/tb/rau_tb.sv
 +++ b/tb/rau_tb.sv
 @@ -242,6 +242,7 @@ module rau_tb;
@@ -146,14 +146,11 @@ index 3c2ad54..cadd11b 100644
      // hresetn while START crosses to the core
      for (int delay = 0; delay < 6; delay += 2) begin
        start_during_fabric_reset(delay, 0.4, 1'b0);
-@@ -2075,6 +2102,108 @@ module rau_tb;
+@@ -2075,6 +2102,103 @@ module rau_tb;
      $display("feature bus: %0d flits and %0d credits checked", fbus_flits, fbus_credits);
    endtask
  
-+  // hresetn at its minimum length while the master offers a STATUS read, an
-+  // OFFSET0 write and a START at every edge from the third after the fall:
-+  // each completes at once with no effect, and a read of OFFSET0 sampled at
-+  // the first edge after the rise takes its two wait states
++  // transfers sampled while hresetn is low end at once with no effect
 +  task automatic offered_in_fabric_reset();
 +    ahb_xfer_t x;
 +    int tickets [7];
@@ -199,11 +196,9 @@ index 3c2ad54..cadd11b 100644
 +    end
 +  endtask
 +
-+  // hresetn at its minimum length, then again from between the second and
-+  // third hclk edges after it rose, before the slave has left the first
-+  // reset; a transfer whose address phase is sampled at the first, second or
-+  // third edge after the rise is open at the first edge of the second reset
-+  // or starts there, and is dropped: it ends at the edge after that one
++  // hresetn falls again before the slave has left the last reset, so a
++  // transfer sampled at edge 1, 2 or 3 after the rise is open at the first
++  // edge of the second reset and ends at the next one with no effect
 +  task automatic fabric_reset_again(input int address_edge, input ahb_xfer_t x);
 +    int ticket;
 +    realtime phase;
