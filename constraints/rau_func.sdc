@@ -100,8 +100,10 @@ set_max_delay 892.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # asynchronous resets
-# each reset goes only to its own reset synchronizer, which asserts at once and
-# releases on its clock, so the pin gets one core period and no removal check
+# each reset goes to its own reset synchronizer, which asserts at once and
+# releases on its clock, and hresetn also to the AHB-Lite slave's sampling
+# register, whose level is read in the next hclk cycle; so the pin gets one
+# core period and no removal or hold check
 set async_resets [get_ports {rst_n hresetn fb_rst_n}]
 set_max_delay 892.8 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets

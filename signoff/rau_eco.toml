@@ -55,6 +55,13 @@ modes = ["shift"]
 reason = "in scan mode each reset synchronizer passes its input port straight to its output register, and the tester holds the resets still while it shifts"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.u_fabric_sample.level"]
+modes = ["func"]
+reason = "the AHB-Lite slave reads hresetn's level in the cycle after each hclk edge, to tell an address phase taken after hresetn rises (held while its internal reset ends) from one taken while hresetn is low (completed at once with no effect); a second stage would move that decision past the end of the data phase. The register feeds only the slave's reset wait state, and a change of hresetn within its setup and hold window shows at that edge or at the next one, as at the reset synchronizer's first stage"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn", "fb_rst_n"]
 modes = ["func"]
