@@ -53,7 +53,7 @@ partitions-check: layouts-partitions
 
 # sources of release 1.2: the checkout's RTL, bench, model and unit benches
 # with the change applied to a copy, and a design file that names the copy
-eco_inputs = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.txt tb/models/*.sv model/*.py tests/unit/*)) design.json \
+eco_inputs = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.txt tb/models/*.sv model/*.py tests/unit/* tests/cases/units/*)) design.json \
   $(ECO_PATCH) eco/sources.py
 
 $(ECO_DIR)/sources.stamp: FORCE
@@ -65,6 +65,8 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/sources.stamp
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	cp -r tests/unit $(ECO_SRC)/tests/
+	mkdir -p $(ECO_SRC)/tests/cases
+	cp -r tests/cases/units $(ECO_SRC)/tests/cases/
 	for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) eco/sources.py --copy $(ECO_SRC) --design $(ECO_SRC)/design.json > $@
 

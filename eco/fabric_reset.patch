@@ -250,3 +250,15 @@ index 3c2ad54..2344b55 100644
    task automatic cut_by_fabric_reset(input ahb_xfer_t x);
      int ticket;
      x.min_waits = 4'd0;
+diff --git a/tests/unit/run_top_smoke.sh b/tests/unit/run_top_smoke.sh
+index 4b678ff..367e358 100755
+--- a/tests/unit/run_top_smoke.sh
++++ b/tests/unit/run_top_smoke.sh
+@@ -12,6 +12,7 @@ verilator --binary --timing --timescale 1ps/100fs -j 4 -Wno-fatal -Wno-lint -Wno
+   "$root/rtl/common/rau_cg.sv" \
+   "$root/rtl/common/rau_sync.sv" \
+   "$root/rtl/common/rau_rst_sync.sv" \
++  "$root/rtl/common/rau_level_sample.sv" \
+   "$root/rtl/common/rau_sram_256x128.sv" \
+   "$root/rtl/common/rau_sram_64x256.sv" \
+   $lane_sources \

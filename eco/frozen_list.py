@@ -27,7 +27,7 @@ for line in pathlib.Path(args.cells).read_text().splitlines():
 if added == 0:
     raise SystemExit(f"{args.cells}: no added cell")
 
-clock = ["u_tile.tile_cycles*", "u_ahb.cycles_value*", "u_ahb.phase_cycles*", "u_tile.u_count_cg.*",
+clock = ["u_tile.tile_cycles*", "u_ahb.cycles_value*", "u_ahb.phase_cycles*", "u_tile.u_count_cg.*", "u_ahb.u_fabric_sample.*",
          "clkbuf_eco_*"]
 tail = "" if args.revision == "a" else "_b"
 

@@ -7,6 +7,7 @@ except = [
   "u_ahb.cycles_value*",
   "u_ahb.phase_cycles*",
   "u_tile.u_count_cg.*",
+  "u_ahb.u_fabric_sample.*",
   "clkbuf_eco_*",
   "_10031_",
   "_10034_",
