@@ -282,7 +282,7 @@ answers ERROR. The change was made as an ECO on release 1.1's routed tops
   about 600 cells more, with all 32 bits of ``ahb_rdata`` now driven by
   logic and a port buffer;
 - the top's four scan chains longer: the ``clk`` chains of the top hold 1,400, 1,400
-  and 1,399 registers and the ``hclk`` chain 232, still below the lanes'
+  and 1,399 registers and the ``hclk`` chain 233, still below the lanes'
   2,239, so a full load takes as many shift cycles as before.
 
 Scan chains and modes
@@ -302,7 +302,7 @@ only flip-flops without scan are those of the four reset synchronizers.
 ``scan_in``     level         clock   registers, longest chain
 ==============  ============  ======  ========================
 0 to 2          ``rau``       clk     1,400
-3               ``rau``       hclk    232
+3               ``rau``       hclk    233
 4 to 7          ``u_prefix``  clk     525
 8 to 11         ``u_lane0``   clk     2,239
 12 to 15        ``u_lane1``   clk     2,239

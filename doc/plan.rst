@@ -595,6 +595,12 @@ Crossings
   resets              reset         ``rst_n``, ``hresetn`` and ``fb_rst_n``: asserted
                                     at once, released through the reset synchronizer
                                     of their own clock
+  ``hresetn`` level   other         sampled by one register (``rau_level_sample``) at
+                                    each ``hclk`` edge and read in the next cycle by
+                                    the AHB-Lite slave alone, whose reset wait state
+                                    holds an address phase only while the sample is
+                                    high; a change within the register's setup and
+                                    hold window shows at that edge or the next
   ==================  ============  ===================================================
 
   The core counts a tile's cycles in a 32-bit register behind its own clock
@@ -625,7 +631,7 @@ Scan chains
   Each clock has chains of its own, so no chain needs a lockup latch. The top
   has four chains of its own: 0 to 2 on ``clk`` (1,389 registers each in
   release 1.1; 1,400, 1,400 and 1,399 with the 32 that the ECO of release
-  1.2 adds) and 3 on ``hclk`` (199, and 232 in release 1.2). Each partition has four chains on ``clk``
+  1.2 adds) and 3 on ``hclk`` (199, and 233 in release 1.2). Each partition has four chains on ``clk``
   (2,239 registers in a lane, 525 in the prefix partition). The chains are
   stitched by location after the first global placement, and ordered again
   once each level's clock tree is built (``flow/scan_order.tcl``, run
@@ -746,14 +752,16 @@ Late changes by ECO
 -------------------
 
 Release 1.2 adds one register to the top (``TILE_CYCLES``, interface manual,
-section Registers) and changes nothing in the partitions. The change is made
+section Registers), mends the AHB-Lite slave's wait state after ``hresetn``
+(interface manual, section First access after ``hresetn``) and changes
+nothing in the partitions. The change is made
 on release 1.1's routed tops, not by a new run from RTL, since a block this
 close to tapeout keeps what has been signed off.
 
 What is frozen
-  Release 1.1's RTL and scripts stay as they are. The RTL change, with its
-  bench and model, is a patch (``eco/tile_cycles.patch``) that the build
-  applies to a copy of the sources (``build/eco/src``); ``build/eco/design.json``
+  Release 1.1's RTL and scripts stay as they are. The RTL changes, with
+  their bench and model, are two patches (``eco/tile_cycles.patch``, then
+  ``eco/fabric_reset.patch``) that the build applies to a copy of the sources (``build/eco/src``); ``build/eco/design.json``
   names that copy, and the simulator, synthesis and sign-off read it. The
   base of each top is release 1.1's final layout, rebuilt by ``make base``
   in a work tree of the release commit (4e5a780) with that commit's own
@@ -803,7 +811,7 @@ Where new cells go
   1.2", picture ``runs/rau_eco_region.png``).
 
 Clock and scan of the new registers
-  The 33 new ``hclk`` registers hang on three new leaf buffers of 11 loads,
+  The 34 new ``hclk`` registers hang on four new leaf buffers of up to 11 loads,
   fed from the tap of the nearest ``hclk`` leaf buffer. The counter's 32
   registers sit behind their own clock gate (``u_tile.u_count_cg``, enabled
   while a tile starts or runs and in reset, with ``scan_en`` on its test
@@ -813,7 +821,7 @@ Clock and scan of the new registers
   ``clk`` registers within 60 um. No existing leaf takes a new load. The new
   flip-flops join the chains of their clock nearest them, each ``clk`` chain
   filled up to ``ceil(N / 3)`` of the new total (1,400, 1,400 and 1,399) and
-  the ``hclk`` chain to 232, in front of the chain register nearest them;
+  the ``hclk`` chain to 233, in front of the chain register nearest them;
   no port is added, and the scan flush reads the new order from the final
   netlist.
 
