@@ -125,3 +125,23 @@ T5    a write to ``TILE_CYCLES`` changes it or      minor     decoded as read-on
 T6    a very long tile wraps the count to a small   minor     the count stops at ``0xFFFFFFFF``                      unit bench ``run_tile_control``
       value                                                                                                          (count forced near the top)
 ====  ============================================  ========  =====================================================  =================================
+
+Wait state after ``hresetn``
+----------------------------
+
+Release 1.2 also mends the AHB-Lite slave's wait state after ``hresetn``
+(interface manual, section First access after ``hresetn``), in the same ECO.
+
+====  ============================================  ========  =====================================================  =================================
+id    failing case                                  severity  fix                                                    covered by
+====  ============================================  ========  =====================================================  =================================
+H1    an address phase sampled while ``hresetn``    serious   ``hresetn`` sampled at each ``hclk`` edge by one       bench ``rst_fabric`` (a read, an
+      is low, or open at the first edge of a                  register (``rau_level_sample``); the reset wait        offset write and ``START`` at
+      reset that falls again before the slave has             state holds an address phase only while that sample    every edge of a minimum-length
+      left the previous one, holds                            is high, so such a transfer completes at once with     ``hresetn``; ``hresetn`` again
+      ``ahb_readyout`` low through the reset and              no effect and the first access after a rise keeps      before the third edge after a
+      takes effect after it, starting a tile                  its two wait states                                    rise, with an access at its first
+                                                                                                                     edge and one held from the first
+                                                                                                                     or second edge after the rise);
+                                                                                                                     crossings of both ECO tops
+====  ============================================  ========  =====================================================  =================================

@@ -96,8 +96,9 @@ fill port                      no beat moves from the sixth ``clk`` edge after `
                                until the tile's last result beat
 status                         ``BUSY`` set and ``DONE`` clear right after ``START``, and ``BUSY``
                                clear with ``DONE`` set within twelve reads after the last result
-core reset window              ``pf_ready``, ``cand_ready`` and ``res_valid`` low from the second
-                               ``clk`` edge after ``rst_n`` falls to the fourth after it rises
+core reset window              ``pf_ready``, ``cand_ready`` and ``res_valid`` fall at the first
+                               ``clk`` edge after ``rst_n`` falls and stay low to the fourth after
+                               it rises
 AHB-Lite responses             the outcome of every access against the access-outcomes table,
                                read data under the field mask, wait states exactly as stated
                                (none, one for a write to ``CTRL``, two for an access in the first
@@ -124,8 +125,9 @@ count crossing                 an assertion in the AHB-Lite slave, not in the be
                                count did not change at the two ``hclk`` edges before the done
                                event that loads ``TILE_CYCLES``
 feature bus                    at every ``clk`` edge ``fbe_valid``, ``fbe_data`` and ``fbw_credit``
-                               equal the inputs of two edges before, and are low from the second
-                               edge after ``fb_rst_n`` falls to the fourth after it rises
+                               equal the inputs of two edges before, and fall to 0 at the first
+                               edge after ``fb_rst_n`` falls and stay 0 to the fourth after it
+                               rises
 unknown values                 control outputs and valid result beats carry no X or Z once their
                                domain has been reset (meaningful in four-state simulation)
 watchdog                       a clock-cycle limit for each run, which prints the step it stopped in
