@@ -830,9 +830,11 @@ Repair and routing
   patch is repaired, so repairs size and buffer the new logic alone, and no
   start cell is resized or moved. Fill is taken out and placed again, the
   router's incremental mode routes the nets whose pins changed after their
-  old wires are removed, and the stock detailed router finishes. Other
-  wires may move where the router needs the room; the run record lists the
-  nets rerouted and the paths whose slack moved.
+  old wires are removed, and the stock detailed router finishes. The clock
+  tree's wide nets (those with a non-default rule) that touch no new cell
+  are fixed while the router runs, since it moved revision B's clock root
+  otherwise; other wires may move where the router needs the room, and the
+  run record lists the nets rerouted and the paths whose slack moved.
 
 A metal-only change
   No level holds spare cells, so a change after the base layers are fixed

@@ -1056,7 +1056,10 @@ close $file
 
 global_route -end_incremental
 write_db $results/eco_place.odb
+source eco/tree_wires.tcl
+set tree_held [hold_tree_wires $block $::made]
 detailed_route -output_drc $results/eco_drc.rpt
+release_tree_wires $tree_held
 write_db $results/eco_route.odb
 
 extract_parasitics -for_timing -ext_model_file $rules

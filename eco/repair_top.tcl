@@ -115,7 +115,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+source eco/tree_wires.tcl
+set tree_held [hold_tree_wires $block $added]
 repair_on_routes $rules $setup_margin $routed_hold_margin $results/eco_repair_drc.rpt
+release_tree_wires $tree_held
 check_antennas
 
 foreach inst $held_cells {
