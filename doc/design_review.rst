@@ -93,15 +93,16 @@ E1    the base cannot be built from history in a    serious   ``make base`` stop
 E2    17 ``ahb_rdata`` bits are constants behind    serious   the ECO gives them port buffers, and their             sign-off of both ECO tops
       tie cells with no port buffer; once they                constant-output allowances leave the configuration     (structure, electrical)
       switch, the port buffer check fails
-E3    32 counter flip-flops on one gate and 33      serious   a gate of its own and three new leaf buffers for the   sign-off of both ECO tops (clock
-      ``hclk`` flip-flops on an existing leaf                 counter, three new leaf buffers for the ``hclk``       slew, clocks), ``make
+E3    32 counter flip-flops on one gate and 34      serious   a gate of its own and three new leaf buffers for the   sign-off of both ECO tops (clock
+      ``hclk`` flip-flops on an existing leaf                 counter, four new leaf buffers for the ``hclk``        slew, clocks), ``make
       break the clock slew limit and move that                registers, each branch fed through a buffer of its     clock-groups``
       leaf's registers                                        own from the tree; no existing leaf takes a load
-E4    revision B's hold (+1.6 ps) and port          serious   wires of nets that only gain pins are kept, base       whole runs of both ECO tops, the
-      registers (29.1 ps) have no room for a                  cells are locked and held in every repair, new         goals of no slack more than 2 ps
-      router that moves untouched wires or a                  branches leave the tree through a buffer of their      below release 1.1's, ``make
-      resized start cell                                      own, and base paths that the patch takes below the     clock-groups`` and ``make
-                                                              base's own worst slack get buffers only                flat-timing``
+E4    revision B's hold (+1.6 ps) and port          serious   wires of nets that only gain pins are kept and the     whole runs of both ECO tops, the
+      registers (29.1 ps) have no room for a                  clock tree's wide nets fixed while the router runs,    goals of no slack more than 2 ps
+      router that moves untouched wires or a                  base cells are locked and held in every repair, new    below release 1.1's, ``make
+      resized start cell                                      branches leave the tree through a buffer of their      clock-groups`` and ``make
+                                                              own, and base paths that the patch takes below the     flat-timing``
+                                                              base's own worst slack get buffers only
 E5    ``rst_n`` falls between a tile's final beat   serious   the core's count has no reset and is held until the    bench ``rst_core`` (``rst_n`` in
       and ``DONE``: the core reset clears the                 next start edge, so ``DONE`` = 1 always comes with     each cycle from the one before
       held count before the fabric side takes it,             its own tile's count; a reset within a cycle of the    the final beat to eight after
