@@ -3,38 +3,38 @@ rau-a,bench_lane_products,4
 rau-a,bench_tile_cycles,65876
 rau-a,bench_tile_end_ns,59954.7
 rau-a,bench_tile_start_ns,1193.3
-rau-a,cell_area_um2,4082.15
+rau-a,cell_area_um2,4083.77
 rau-a,core_area_um2,156921
 rau-a,die_area_um2,158917
-rau-a,excepted_endpoints,884
+rau-a,excepted_endpoints,888
 rau-a,exceptions,16
-rau-a,hold_slack_ns,0.015803
+rau-a,hold_slack_ns,0.015693
 rau-a,max_delays_ns,0.8928
 rau-a,period_ns,0.8928
-rau-a,power_mw,239.678
-rau-a,setup_slack_ns,0.01297
-rau-a,synth_cells,10678
+rau-a,power_mw,239.706
+rau-a,setup_slack_ns,0.015747
+rau-a,synth_cells,10697
 rau-a,tile_cycles_per_8_products,32938
-rau-a,timed_endpoints,21823
-rau-a,wire_length_um,705892
+rau-a,timed_endpoints,21827
+rau-a,wire_length_um,706038
 rau-b,bench_lane_products,4
 rau-b,bench_tile_cycles,65876
 rau-b,bench_tile_end_ns,59954.7
 rau-b,bench_tile_start_ns,1193.3
-rau-b,cell_area_um2,3612.06
+rau-b,cell_area_um2,3614.31
 rau-b,core_area_um2,150524
 rau-b,die_area_um2,152500
-rau-b,excepted_endpoints,884
+rau-b,excepted_endpoints,888
 rau-b,exceptions,16
-rau-b,hold_slack_ns,0.002389
+rau-b,hold_slack_ns,0.000662
 rau-b,max_delays_ns,0.8928
 rau-b,period_ns,0.8928
-rau-b,power_mw,238.995
-rau-b,setup_slack_ns,0.014352
-rau-b,synth_cells,10678
+rau-b,power_mw,239.016
+rau-b,setup_slack_ns,0.021876
+rau-b,synth_cells,10697
 rau-b,tile_cycles_per_8_products,32938
-rau-b,timed_endpoints,21823
-rau-b,wire_length_um,692396
+rau-b,timed_endpoints,21827
+rau-b,wire_length_um,692702
 rau_lane,bench_lane_products,4
 rau_lane,bench_tile_cycles,65876
 rau_lane,bench_tile_end_ns,59951.1

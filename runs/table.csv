@@ -253,3 +253,23 @@ eco,-111.3,193.9,-1497.4,0.0,1.9,-6.2,0,0,3603.3,rau,b,3fca9e9
 eco_routed,-111.3,193.9,-1497.4,0.0,1.9,-6.2,0,0,3603.3,rau,b,3fca9e9
 eco_repair,8.1,193.9,0.0,0.0,1.9,2.9,0,0,3612.1,rau,b,3fca9e9
 final,8.1,193.9,0.0,0.0,1.9,2.9,0,0,3612.1,rau,b,3fca9e9
+cts,21.3,159.5,0.0,0.0,-26.2,-26.6,-,-,6431.8,rau_lane,a,8e48781
+global_route,21.7,162.7,0.0,0.0,25.3,9.1,0,-,6517.4,rau_lane,a,8e48781
+detail_route,28.5,162.9,0.0,0.0,24.4,7.5,-,0,6517.4,rau_lane,a,8e48781
+final,28.5,162.9,0.0,0.0,24.4,7.5,-,0,6517.4,rau_lane,a,8e48781
+cts,31.2,144.8,0.0,0.0,17.8,-5.8,-,-,1398.8,rau_prefix,a,8e48781
+global_route,30.6,147.6,0.0,0.0,40.2,12.3,0,-,1440.6,rau_prefix,a,8e48781
+detail_route,44.6,160.5,0.0,0.0,31.8,7.3,-,0,1440.6,rau_prefix,a,8e48781
+final,44.6,160.5,0.0,0.0,31.8,7.3,-,0,1440.6,rau_prefix,a,8e48781
+cts,41.2,166.4,0.0,0.0,4.2,-12.8,-,-,1414.6,rau_prefix,b,8e48781
+global_route,28.2,151.6,0.0,0.0,29.2,4.1,11,-,1490.0,rau_prefix,b,8e48781
+detail_route,49.7,167.4,0.0,0.0,37.5,14.3,-,0,1501.9,rau_prefix,b,8e48781
+final,49.7,167.4,0.0,0.0,37.5,14.3,-,0,1501.9,rau_prefix,b,8e48781
+eco,10.6,195.8,0.0,0.0,14.0,-15.1,0,0,4081.4,rau,a,8e48781
+eco_routed,10.6,195.8,0.0,0.0,14.0,-15.1,0,0,4081.4,rau,a,8e48781
+eco_repair,15.2,197.7,0.0,0.0,35.7,17.1,0,0,4083.8,rau,a,8e48781
+final,15.2,197.7,0.0,0.0,35.7,17.1,0,0,4083.8,rau,a,8e48781
+eco,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.1,rau,b,8e48781
+eco_routed,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.1,rau,b,8e48781
+eco_repair,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.3,rau,b,8e48781
+final,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.3,rau,b,8e48781
