@@ -298,7 +298,9 @@ Run time
 
 The twelve runs take 19 to 23 s together in Verilator on the RTL at four lane
 products, of which ``full`` takes 4 s, ``jagged`` and ``workload`` 3 s each
-and ``corner`` 0.5 s. The build takes about 80 s with four jobs. The workload tile takes 65,876 ``clk`` cycles at
+and ``corner`` 0.5 s. The build takes about 80 s with four jobs. Sign-off's
+bench check took 46 s for the twelve runs in the clean build at 8e48781,
+over the 40 s beyond which, by its note, gatesim and mutants slow. The workload tile takes 65,876 ``clk`` cycles at
 four products, which is 32,938 cycles when scaled to eight against the
 35,000-cycle bound.
 

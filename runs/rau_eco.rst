@@ -2,16 +2,18 @@ ECO of release 1.2
 ==================
 
 Release 1.2 adds ``TILE_CYCLES`` at ``0x00C`` and ``ID`` revision ``0x02``
-to the top level as an ECO on release 1.1's routed tops (implementation
-plan, section Late changes by ECO). This record gives the base, the patch,
-the attempts on the way and the figures of the clean build.
+to the top level, and mends the AHB-Lite slave's wait state after
+``hresetn``, as one ECO on release 1.1's routed tops (implementation plan,
+section Late changes by ECO). This record gives the base, the patch, the
+attempts on the way and the figures of the clean build.
 
 Base
 ----
 
 ``make base`` rebuilt every layout of release 1.1 in a work tree of commit
-4e5a780 with that commit's own Makefile and scripts. On 2026-12-26 the
-check against the release's records passed::
+4e5a780 with that commit's own Makefile and scripts. In the clean build at
+8e48781 on 2026-12-27 the check against the release's records passed, as it
+had on 2026-12-26::
 
   PASS  rau_lane/final.def: md5 cb04dc447b7dbab5644f946e7bd7509c, release cb04dc447b7dbab5644f946e7bd7509c
   PASS  rau_prefix/final.def: md5 ffe59ddaaa2dce9b7909fda7981c65db, release ffe59ddaaa2dce9b7909fda7981c65db
@@ -31,7 +33,11 @@ checkout from their unchanged inputs gave the same three checksums
 Patch
 -----
 
-The cut comparison of the two synthesized netlists (``make eco-cones``):
+The RTL change is two patches, applied in order to a copy of the sources:
+``eco/tile_cycles.patch`` (the register) and ``eco/fabric_reset.patch``
+(``hresetn`` sampled at each ``hclk`` edge by one register, whose sample the
+slave's reset wait state needs). The cut comparison of the two synthesized
+netlists (``make eco-cones``, clean build at 8e48781):
 
 ======================================  =========================================
 points compared                         10,909
@@ -39,10 +45,10 @@ proved equal                            10,872
 changed                                 37: ``ahb_rdata[31:0]``, ``ahb_readyout``,
                                         ``ahb_resp``, the inputs of ``phase_bad``,
                                         ``state[0]`` and ``state[1]``
-new points                              133 (the pins of 65 registers and a gate)
-gates of the cones copied in            367
-nets of the base proposed for reuse     4,476 by the patterns, 4,266 proved,
-                                        4,246 held by both layouts
+new points                              135 (the pins of 66 registers and a gate)
+gates of the cones copied in            377
+nets of the base proposed for reuse     4,479 by the patterns, 4,268 proved,
+                                        4,249 held by both layouts
 nets of the base reused by the cones    27
 ======================================  =========================================
 
@@ -73,9 +79,31 @@ cells locked in the routed repair                                               
                                                                                          against 127 and 61; dropped
 4: as 2, with base nets reused, base cells locked in   +13.0 / +15.8    +14.4 / +2.4     the feature bus inputs at the west
 both repairs, buffers on base paths below the base's                                     pins (B): 1.35 ps short of the bar
-own worst slack (the clean build at 3fca9e9, equal                                       of +15.7 ps, which stays pending
+own worst slack (the clean build at 3fca9e9, equal                                       of +15.7 ps
 to the run at ee53483)
+5: as 4, with the AHB-Lite slave's ``hresetn``         +11.8 / +15.7    +15.3 / +1.6     the router moved B's clock root net
+sample (the run at 71f94cc; sign-off's frozen,                                           (``clk_root16182``, 31 um more on
+structure, equivalence, crossings, slack and                                             M7), which brought every ``clk``
+electrical checks, no whole run)                                                         register later; B's lanes 536.3 ps at
+                                                                                         SS and 340.9 ps at FF against the
+                                                                                         flat arrival bounds of 528 and 330
+6: as 5, with the clock tree's wide nets that touch    +15.7 / +15.7    +21.9 / +0.7     the clock of the hresetn sample
+no new cell fixed while the router runs (the clean                                       (clocks check, both tops); B's lanes
+build at 8e48781)                                                                        at FF (flat timing)
 =====================================================  ===============  ===============  =====================================
+
+Attempt 5 showed that the router, free to move any wire that touches no
+new cell, had rerouted revision B's clock root net; the nets of the
+lanes' clock path below it were unchanged. With the tree's wide nets fixed
+(``eco/tree_wires.tcl``, 484 and 487 nets in B's two routing steps, 515
+and 518 in A's), the root net kept release 1.1's wires, and the router's
+final figures rose from +7.8 to +13.5 ps (setup) and +0.3 to +2.7 ps (hold
+at FF) in B and from +12.1 to +15.2 ps (setup) in A, with no routing
+violation. Revision B's lanes then came 332.3 ps at FF against the bound
+of 330 ps (``u_lane0``, and ``u_lane1`` at 330.7 ps), with every net of
+their clock path as in release 1.1: the trunk nets ``clk_trunk_116183``
+and ``clk_trunk_216184`` carry 13.3 and 23.8 fF in release 1.1's
+extraction and 17.0 and 27.4 fF here, from new wires beside them.
 
 Attempt 4 added 650 cells to revision A and 647 to B, removed 174 and 158,
 resized and moved none, and rerouted 2,582 and 2,597 nets (sign-off's
@@ -89,82 +117,95 @@ had passed ``ahb_resp``, whose output only renamed an inner net, and a base
 net that revision A's flow had rebuilt to carry its complement under the
 same name was reused. Both are in the plan's section on late changes.
 
-Clean build at 3fca9e9
+Clean build at 8e48781
 ----------------------
 
-One ``make signoff`` from a clean checkout at 3fca9e9 (build folder empty)
-started at 19:48 on 2026-12-26. Its layouts took 35 minutes: the
-partitions, the base in the work tree of 4e5a780 (checked equal to the
+One ``make signoff`` from a clean checkout at 8e48781 (build folder empty)
+ran from 05:51 to 09:59 on 2026-12-27. Its layouts took about 71 minutes:
+the partitions, the base in the work tree of 4e5a780 (checked equal to the
 release as above) and both ECO tops, with the stage rows of
 ``runs/table.csv``; the log shows the ECO's synthesis of the changed RTL and
 its patch, repair and final stages, and no stage of the top's own flow. The
-whole runs took 75 minutes and ended at 21:32. The hand-off step of
-``make lane-identity`` then stopped when the machine's disk filled (other
-builds' folders, since removed), and ``make signoff`` ended there. The
-project checks after it ran again in the same checkout from 21:46: flat
-timing, flat drop and clock groups by their make targets; the lane identity
-check by its script, with the base's floorplan stamps, since the make target
-at 3fca9e9 named the checkout's own stamps, which an ECO top has not
-(mended in 41f7b76).
+whole runs took 176 minutes. Both tops failed the clocks check, so ``make
+signoff`` ended with exit status 2 before its project checks, which then
+ran in the same checkout by their own make targets.
 
 =======================================  =======================  =======================
 figure (whole runs)                      revision A               revision B
 =======================================  =======================  =======================
-verdict                                  SIGNOFF PASS, 30 checks  SIGNOFF OPEN, 29 checks;
-                                                                  open: goals
-worst setup at SS, ps                    +12.3 -> +13.0           +17.7 -> +14.4
-worst hold, ps                           +15.7 -> +15.8           +1.6 -> +2.4
-cells added, removed, resized, moved     650, 174, 0, 0           647, 158, 0, 0
-nets rerouted                            2,582                    2,597
-placed cells of the top                  26,982 -> 27,458         24,399 -> 24,888
-cell area, um2                           4,017.8 -> 4,082.2       3,552.7 -> 3,612.1
-wire length, um                          684,257 -> 705,892       673,769 -> 692,396
-workload power of the block, mW          239.503 -> 239.678       238.834 -> 238.995
-power of the added cells, mW             0.147                    0.122
-port registers from their mean, ps       26.8 -> 26.1             29.1 -> 22.2
+verdict                                  SIGNOFF FAIL, 29 passed  SIGNOFF FAIL, 29 passed
+                                         failed: clocks           failed: clocks
+worst setup at SS, ps                    +12.3 -> +15.7           +17.7 -> +21.9
+worst hold, ps                           +15.7 -> +15.7           +1.6 -> +0.7
+cells added, removed, resized, moved     712, 174, 0, 0           651, 158, 0, 0
+nets rerouted                            2,999                    1,896
+cell area, um2                           4,017.8 -> 4,083.8       3,552.7 -> 3,614.3
+wire length, um                          684,257 -> 706,038       673,769 -> 692,702
+workload power of the block, mW          239.503 -> 239.706       238.834 -> 239.016
+power of the added cells, mW             0.155                    0.132
+port registers from their mean, ps       26.8 -> 23.8             29.1 -> 26.4
 =======================================  =======================  =======================
 
-The release 1.1 figures are its clean build's at 4e5a780. The new paths'
-own worst slack (``make eco-new-paths``, the router's timer on the final
-layout; a path counts when it passes a cell that the ECO added, repair
-buffers on base paths included):
+The release 1.1 figures are its clean build's at 4e5a780.
+The new paths' own worst slack (``make eco-new-paths``, the router's
+timer on the final layout; a path counts when it passes a cell that the
+ECO added, repair buffers on base paths included):
 
 ==========  ==========  =====================  =====================
 mode        corner      revision A setup/hold  revision B setup/hold
 ==========  ==========  =====================  =====================
-func        slow        +17.4 / +59.2          +13.1 / +35.6
-func        fast        +198.8 / +24.5         +193.9 / +5.6
-shift       slow        +360.5 / +59.2         +424.8 / +35.6
-shift       fast        +631.1 / +24.5         +679.7 / +5.6
+func        slow        +55.3 / +51.2          +50.7 / +56.3
+func        fast        +227.1 / +20.6         +316.9 / +25.4
+shift       slow        +339.2 / +51.2         +452.6 / +56.3
+shift       fast        +627.0 / +20.6         +692.1 / +25.4
 ==========  ==========  =====================  =====================
 
 The patched region of revision A, framed on the 90% of the cells that the
-ECO added (the picture does not mark them), is ``runs/rau_eco_region.png`` (``make eco-picture``; revision
-B in ``runs/rau_b_eco_region.png``): most of the patch lies from x = 46 to
-290 um and y = 97 to 192 um, between the register block and the tile
-control, with the port buffers at the west pins.
+ECO added (the picture does not mark them), is ``runs/rau_eco_region.png``
+(``make eco-picture``; revision B in ``runs/rau_b_eco_region.png``): most of
+the patch lies from x = 56 to 290 um and y = 97 to 191 um in A (55 to 283
+and 92 to 192 um in B), between the register block and the tile control,
+with the port buffers at the west pins.
 
-Project checks of the same checkout: the partitions equal release 1.1's
+Both tops failed the clocks check on one register, the AHB-Lite slave's
+``hresetn`` sample (``u_ahb.u_fabric_sample.level``)::
+
+  A  fail port_skew/func/SS/hclk: 0.11464 ns (at most 0.1), u_ahb.u_fabric_sample.level$_DFF_P_/CLK at 0.4243, mean 0.3097; 9 of 225 port registers over
+  A  fail slew/func/TT: 70.774 ps (at most 60), u_ahb.u_fabric_sample.level$_DFF_P_/CLK; 1 of 4440 pins over
+  B  fail port_skew/func/SS/hclk: 0.10145 ns (at most 0.1), u_ahb.u_fabric_sample.level$_DFF_P_/CLK at 0.3988, mean 0.2974; 1 of 225 port registers over
+  B  fail slew/func/TT: 87.42 ps (at most 60), u_ahb.u_fabric_sample.level$_DFF_P_/CLK; 9 of 4440 pins over
+
+(and slew/shift/TT as slew/func/TT). The ECO hangs the 34 new ``hclk``
+registers on four new leaf buffers in equal shares of the registers taken
+in order of x alone, each buffer at the mean of its share; the sample
+stands by its input near the west pins (x = 66 um in A, 79 um in B) and
+shares ``clkbuf_eco_2_hclk`` with the next eight registers by x, so its
+clock pin ends a long wire. The mend is a grouping by distance in both
+axes, with the sample on a leaf buffer near it; the six items are pending
+rows until then.
+
+Project checks of the same checkout, by their make targets after ``make
+signoff`` stopped (10:00 to 10:23): the partitions equal release 1.1's
 (``make partitions-check``, three DEF checksums), ``make measure`` and the
 scan flush, known-output and layout checks in both revisions (chains of
-1,399, 1,400, 1,400 on ``clk`` and 232 on ``hclk``), the lane identity
+1,399, 1,400, 1,400 on ``clk`` and 233 on ``hclk``), the lane identity
 (PASS, with B's top netlist proved equal to A's), the flat drop (A 1.41% /
-1.49%, B 1.57% / 1.74% of VDD / VSS) and the clock groups passed. Flat
-timing passed 20 of 22 items and failed two::
+1.49%, B 1.57% / 1.74% of VDD / VSS) and the clock groups (port registers
+of ``clk`` within 23.8 ps in A and 26.4 ps in B of their mean) passed. Flat
+timing passed 21 of 22 items and failed one::
 
-  FAIL  arrival/b/slow   each level within 10% of 480 ps: u_lane0 531.6 against 480
-  FAIL  arrival/b/fast   each level within 10% of 300 ps: u_lane0 336.9 against 300, u_lane1 335.5 against 300,
-                         u_lane2 331.5 against 300, u_lane3 330.7 against 300
+  FAIL  arrival/b/fast               each level within 10% of 300 ps: u_lane0 332.3 against 300, u_lane1 330.7 against 300
 
-Revision B's lanes came 328.3 ps at FF in release 1.1, 1.7 ps inside the
-bound; the counter's gate is fed from the trunk of ``clk_delay_17516357``,
-whose branch and feed buffer load the path to the lanes' clock pins. The
-pair skew between levels stayed within 30 ps at SS in both revisions.
+Revision B's lanes came 328.3 ps at FF in release 1.1. Their clock path
+keeps release 1.1's wires net for net, and the extraction gives its trunk
+nets ``clk_trunk_116183`` and ``clk_trunk_216184`` 17.0 and 27.4 fF against
+13.3 and 23.8 fF in release 1.1, from new wires beside them. The pair skew
+between levels stayed within 30 ps at SS in both revisions (25.2 ps in A,
+23.4 ps in B beside the offset).
 
-Open from this build: revision B's setup bar (pending row
-``rau-b:goals:setup_slack_ns``), revision B's flat arrival bound, the
-power of both tops, which rose by more than the added cells' own share
-(0.175 against 0.147 mW in A, 0.161 against 0.122 mW in B; ``make
-eco-power``), and the power table by group, whose script takes one
-``final.def`` from a run and stops on the ECO run's second one (the frozen
-start). The release runs of the checkout were not run in this session.
+Open from this build: the tops' clocks check (above, pending), revision
+B's flat arrival bound at FF, the power of both tops, which rose by more
+than the added cells' own share (0.203 against 0.155 mW in A, 0.182
+against 0.132 mW in B; ``make eco-power``), and the power table by group,
+which takes only runs that passed (``make power-groups``: ``rau-a ... verdict
+FAIL, not PASS``). The release runs were not run.

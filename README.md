@@ -21,12 +21,15 @@ review table. `tools/README.rst` names the tools that run each step.
 ## Status
 
 Release 1.2 adds the read-only register `TILE_CYCLES` at `0x00C` (the clk
-cycles of the last tile that set `DONE`) and sets `ID` bits 15:8 to
-`0x02` (interface manual, section Registers). It is made as an ECO on
+cycles of the last tile that set `DONE`), sets `ID` bits 15:8 to `0x02`
+(interface manual, section Registers) and mends the AHB-Lite slave's wait
+state after `hresetn`: a transfer offered while `hresetn` is low, or open
+at the first edge of a reset, completes at once with no effect (interface
+manual, section First access after `hresetn`). Both are made as one ECO on
 release 1.1's routed tops: `make base` rebuilds release 1.1's layouts from
 commit 4e5a780 in a work tree and checks them against the release's DEF
-checksums, and `eco/` holds the RTL change as a patch and the ECO stage
-(implementation plan, section Late changes by ECO; run record
+checksums, and `eco/` holds the RTL changes as two patches and the ECO
+stage (implementation plan, section Late changes by ECO; run record
 `runs/rau_eco.rst`). The top's whole flow from the new RTL is not run in
 this release, and the partitions are built as before. Release 1.1 (commit
 4e5a780, section Release 1.1) stays the signed-off release until release
@@ -34,71 +37,79 @@ this release, and the partitions are built as before. Release 1.1 (commit
 
 ## Release 1.2
 
-One `make signoff` from a clean checkout at commit 3fca9e9 (build folder
-empty) started at 19:48 on 2026-12-26: 35 minutes of layouts (partitions,
-the base, both ECO tops) and 75 minutes of whole runs, which ended at
-21:32. The hand-off step of `make lane-identity` then stopped when the
-machine's disk filled, so `make signoff` did not finish; the project checks
-after it ran again in the same checkout from 21:46 (run record "ECO of
-release 1.2"). The release runs (`signoff run --release`) were not run in
-this session.
+One `make signoff` from a clean checkout at commit 8e48781 (build folder
+empty) ran from 05:51 to 09:59 on 2026-12-27: about 71 minutes of layouts
+(the partitions, the base in a work tree of 4e5a780, both ECO tops) and
+176 minutes of whole sign-off runs. Both tops failed one check, so `make
+signoff` stopped with exit status 2 before its project checks; those ran
+next in the same checkout by their own make targets (run record "ECO of
+release 1.2"). The release runs (`signoff run --release`) were not run.
 
-| level | whole sign-off at 3fca9e9 | excerpt |
+| level | whole sign-off at 8e48781 | excerpt |
 |---|---|---|
 | `rau_lane` | SIGNOFF PASS, 28 checks | `runs/signoff_rau_lane.txt` |
 | `rau_prefix` revision A | SIGNOFF PASS, 28 checks | `runs/signoff_rau_prefix_a.txt` |
 | `rau_prefix` revision B | SIGNOFF PASS, 28 checks | `runs/signoff_rau_prefix_b.txt` |
-| `rau` revision A (ECO) | SIGNOFF PASS, 30 checks | `runs/signoff_rau_a.txt` |
-| `rau` revision B (ECO) | SIGNOFF OPEN, 29 checks passed; open: the setup goal (pending) | `runs/signoff_rau_b.txt` |
+| `rau` revision A (ECO) | SIGNOFF FAIL, 29 checks passed; failed: clocks (the new hresetn sampling register's clock, pending) | `runs/signoff_rau_a.txt` |
+| `rau` revision B (ECO) | SIGNOFF FAIL, 29 checks passed; failed: clocks (the same register, pending) | `runs/signoff_rau_b.txt` |
 
-Project checks of that checkout: the base equal to release 1.1 (five DEF
-checksums and the stage rows), the partitions equal to release 1.1's,
-`make measure`, the scan flush, known-output and layout checks in both
-revisions, the lane identity with the hand-off of both revisions, the flat
-drop and the clock groups passed; flat timing passed 20 of 22 items
-(revision B's lanes over the flat arrival bound). Figures of the whole runs
-are in `runs/signoff.csv` (the sign-off command's record of this build) and
-the stage rows of commit 3fca9e9 in `runs/table.csv`. `signoff/pending`
-holds one row, revision B's setup goal.
+Project checks of that checkout, run by their make targets after `make
+signoff` stopped: the base equal to release 1.1 (five DEF checksums and the
+stage rows), the partitions equal to release 1.1's, `make measure` and the
+scan flush, known-output and layout checks in both revisions (chains of
+1,399, 1,400, 1,400 on clk and 233 on hclk), the lane identity with the
+hand-off of both revisions, the flat drop and the clock groups passed; flat
+timing passed 21 of 22 items (revision B's lanes at FF). Figures of the whole runs are in `runs/signoff.csv` (the sign-off
+command's record of this build) and the stage rows of commit 8e48781 in
+`runs/table.csv`. `signoff/pending` holds the six failed clock items of the tops, written
+after the build (the build ran with no row).
 
-| bar (release 1.2) | result, clean build at 3fca9e9 | source |
+| bar (release 1.2) | result, clean build at 8e48781 | source |
 |---|---|---|
 | tops made only as base plus ECO | base rebuilt from 4e5a780 and equal to the release; no top stage run from the RTL | `make base`, log of `make signoff` |
-| frozen against the base: ports, pins, pin order, outline, placement, clock tree | met in both: cells added 650 / 647, removed 174 / 158 (listed), resized 0, moved 0; nets rerouted 2,582 / 2,597 | whole runs |
+| frozen against the base: ports, pins, pin order, outline, placement, clock tree | met in both: cells added 712 / 651, removed 174 / 158 (listed), resized 0, moved 0; nets rerouted 2,999 / 1,896 | whole runs |
 | equivalence with the new netlist and the new RTL | met in both | whole runs |
-| setup no more than 2 ps below release 1.1's | A +13.0 ps (+12.3); B +14.4 ps against +15.7 ps (+17.7): missed, pending | whole runs |
-| hold no more than 2 ps below release 1.1's, none below zero | A +15.8 ps (+15.7), B +2.4 ps (+1.6) | whole runs |
-| port registers within 30 ps of their mean | A 26.1 ps, B 22.2 ps (worst corner) | `make clock-groups` |
-| workload power up by no more than the new logic's share | missed by 0.028 and 0.039 mW: A +0.175 mW against 0.147 mW, B +0.161 mW against 0.122 mW | `make eco-power` |
-| flat timing 22 of 22 | 20 of 22: revision B's lanes 531.6 ps at SS and up to 336.9 ps at FF against 528 and 330 ps | `make flat-timing` |
-| new scan chains within their planned length | clk 1,399, 1,400, 1,400; hclk 232 (ceil(N/C)) | scan flush, layout check |
+| setup no more than 2 ps below release 1.1's | A +15.7 ps (+12.3); B +21.9 ps (+17.7) | whole runs |
+| hold no more than 2 ps below release 1.1's, none below zero | A +15.7 ps (+15.7), B +0.7 ps (+1.6) | whole runs |
+| port registers within 30 ps of their mean | clk: A 23.8 ps, B 26.4 ps (worst corner); hclk: the sampling register 114.6 ps (A) and 101.5 ps (B) from the mean against sign-off's 100 ps, failed (clocks, pending) | `make clock-groups` |
+| workload power up by no more than the new logic's share | missed by 0.048 and 0.050 mW: A +0.203 mW against 0.155 mW, B +0.182 mW against 0.132 mW | `make eco-power` |
+| flat timing 22 of 22 | 21 of 22: revision B's lanes at FF, 332.3 ps (`u_lane0`) and 330.7 ps (`u_lane1`) against 330 ps; within the bound at SS | `make flat-timing` |
+| new scan chains within their planned length | clk 1,399, 1,400, 1,400; hclk 233 (ceil(N/C)) | scan flush, layout check |
+| AHB-Lite slave: no transfer taken while `hresetn` is low | met: bench `rst_fabric` on the RTL and on both netlists (gatesim); the sampling register's crossing listed with its reason | whole runs |
 
-| figure | release 1.1 (4e5a780) | release 1.2 (3fca9e9) |
+| figure | release 1.1 (4e5a780) | release 1.2 (8e48781) |
 |---|---|---|
 | register map | `ID` bits 15:8 `0x01`, `0x00C` unmapped | `ID` bits 15:8 `0x02`, `TILE_CYCLES` at `0x00C` |
-| top A: placed cells, cell area | 26,982, 4,017.8 um2 | 27,458, 4,082.2 um2 |
-| top B: placed cells, cell area | 24,399, 3,552.7 um2 | 24,888, 3,612.1 um2 |
-| top A / B wire length, um | 684,257 / 673,769 | 705,892 / 692,396 |
-| block power A / B, mW | 239.503 / 238.834 | 239.678 / 238.995 |
-| top A setup / hold, ps | +12.3 / +15.7 | +13.0 / +15.8 |
-| top B setup / hold, ps | +17.7 / +1.6 | +14.4 / +2.4 |
-| port registers A / B, ps | 26.8 / 29.1 | 26.1 / 22.2 |
+| top A: cell area | 4,017.8 um2 | 4,083.8 um2 |
+| top B: cell area | 3,552.7 um2 | 3,614.3 um2 |
+| top A / B wire length, um | 684,257 / 673,769 | 706,038 / 692,702 |
+| block power A / B, mW | 239.503 / 238.834 | 239.706 / 239.016 |
+| top A setup / hold, ps | +12.3 / +15.7 | +15.7 / +15.7 |
+| top B setup / hold, ps | +17.7 / +1.6 | +21.9 / +0.7 |
 | flat drop A / B, % VDD | 1.41 / 1.57 | 1.41 / 1.57 |
 | partitions | | equal to release 1.1 (DEF checksums) |
 
 Open at release 1.2:
 
-- The release runs of the clean checkout at 3fca9e9 have not run.
-- Revision B's worst setup, +14.4 ps against the bar of +15.7 ps, stays
-  pending: the feature bus inputs at the west pins lose it, whose untouched
-  wires the router moved beside the new read data nets; three attempts are
-  in the run record.
-- Revision B's lanes lie over the flat arrival bound (531.6 ps at SS, 336.9
-  ps at FF): the counter's gate is fed from a trunk net on the lanes' path.
+- The release runs of the clean checkout at 8e48781 have not run, so
+  release 1.1 stays the signed-off release.
+- Both tops fail sign-off's clocks check on the new `hresetn` sampling
+  register's clock pin: slew at TT 70.8 ps (A) and 87.4 ps (B) against 60
+  ps, and 114.6 ps (A) and 101.5 ps (B) from the hclk port registers' mean
+  at SS against 100 ps. The ECO shares the new hclk registers among leaf
+  buffers in order of x alone, so the register, which stands by the west
+  pins, ends a long wire. Six pending rows; the mend is a grouping by
+  distance with a leaf buffer near the register, then a new clean build.
+- Revision B's lanes at FF, 332.3 and 330.7 ps against the flat arrival
+  bound of 330 ps: their clock path keeps release 1.1's wires, and its
+  trunk nets carry 3.6 to 3.7 fF more from new wires beside them.
 - Both tops' workload power rose by more than the added cells' own power
-  (0.028 and 0.039 mW over).
-- The power table by group (`make power-groups`) stops on the ECO runs,
-  which name a second `final.def` (the frozen start).
+  (0.048 and 0.050 mW over), and `make power-groups` takes only runs that
+  passed, so this build has no power table by group.
+- The AHB-Lite slave reads `hresetn` through one sampling register, since
+  the decision falls in the cycle after the address edge; sign-off lists
+  that crossing as scheme other, on its reason, and does not verify its
+  structure (implementation plan, section Crossings).
 - No level holds spare cells, so a change after the base layers are fixed
   needs an all-layer ECO as this one.
 - `make ci` does not run `make equiv-rtl-rau_lane` (section Release 1.1).
