@@ -107,7 +107,7 @@ eco-cones: $(ECO_DIR)/cones/patch.tcl
 # files as in the release's own final stage
 eco_run = $(top_env) SDC=$(call sdc,$(TOP)) PATCH=$(ECO_DIR)/cones/patch.tcl $(PNR)
 
-$(top_results)/eco_route.odb: $(BASE_TREE)/built $(ECO_DIR)/cones/patch.tcl eco/patch_top.tcl $(top_scripts) \
+$(top_results)/eco_route.odb: $(BASE_TREE)/built $(ECO_DIR)/cones/patch.tcl eco/patch_top.tcl eco/tree_wires.tcl $(top_scripts) \
   $(foreach block,$(PARTITIONS),$(call results,$(block))/views/$(block)_fast.lib)
 	@mkdir -p $(@D)
 	INPUT=$(base_results)/final.odb CORNERS="slow fast" $(eco_run) eco/patch_top.tcl > $(top_results)/eco_patch.log 2>&1
@@ -117,7 +117,7 @@ $(top_results)/eco_route.odb: $(BASE_TREE)/built $(ECO_DIR)/cones/patch.tcl eco/
 base_final = awk -F, '$$1 == "final" && $$11 == "rau" && $$12 == "$(REVISION)" { value = $$$(1) } END { print value }' \
   $(BASE_TREE)/runs/table.csv
 
-$(top_results)/eco.odb: $(top_results)/eco_route.odb eco/repair_top.tcl $(top_scripts)
+$(top_results)/eco.odb: $(top_results)/eco_route.odb eco/repair_top.tcl eco/tree_wires.tcl $(top_scripts)
 	setup=$$($(call base_final,2)); hold=$$($(call base_final,7)); \
 	[ -n "$$setup" ] && [ -n "$$hold" ] || { echo "no final row of the base in $(BASE_TREE)/runs/table.csv"; exit 1; }; \
 	BASE_SETUP=$$setup BASE_HOLD=$$hold INPUT=$< CORNERS="slow fast" $(eco_run) eco/repair_top.tcl \

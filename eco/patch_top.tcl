@@ -391,17 +391,17 @@ foreach pair $::port_buffers {
 
 # the clock: each group of new registers on leaf buffers of its own, at most
 # leaf_loads flip-flops to a buffer, fed from the tap of the nearest leaf
-# buffer of its clock; the counter's clock gate hangs on the tap nearest it
+# buffer of its clock; a register far from the rest of its group joins a
+# leaf net of the base; the counter's clock gate hangs on the tap nearest it
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-proc nearest_tap {clock place} {
-  set best ""
-  set best_distance 1e12
+# the base's leaf buffers of a clock that no clock gate feeds
+proc base_leaves {clock} {
+  set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_leaf_* $name]} continue
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL"} continue
     set gated 0
@@ -414,20 +414,80 @@ proc nearest_tap {clock place} {
     set output [[$inst findITerm Y] getNet]
     set on_hclk [string match *hclk* [$output getName]]
     if {$on_hclk != ($clock eq "hclk")} continue
-    set box [$inst getBBox]
-    set here [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    set gap [distance $here $place]
+    lappend leaves $inst
+  }
+  if {[llength $leaves] == 0} {
+    error "eco: no leaf buffer of $clock"
+  }
+  return $leaves
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc nearest_tap {clock place} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [base_leaves $clock] {
+    set gap [distance [centre_of $inst] $place]
     if {$gap < $best_distance} {
       set best_distance $gap
       set best $inst
     }
   }
-  if {$best eq ""} {
-    error "eco: no leaf buffer of $clock"
-  }
   puts "eco: tap [[[$best findITerm A] getNet] getName] of [$best getName] for $clock,\
     [format %.1f [expr {$best_distance / 1000.0}]] um away"
   return [[$best findITerm A] getNet]
+}
+
+# a new register with no other new register of its clock within join_reach
+# gets no leaf buffer of its own, which would end a long wire: it joins the
+# leaf net of the base's register nearest it, and stands beside that
+# register, so that it comes with the base's registers there
+set join_reach 40000
+proc outliers {sinks} {
+  set alone {}
+  foreach sink $sinks {
+    set here [dict get $::place $sink]
+    set near 0
+    foreach other $sinks {
+      if {$other ne $sink && [distance $here [dict get $::place $other]] <= $::join_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend alone $sink
+    }
+  }
+  return $alone
+}
+
+proc join_base_leaf {sink clock} {
+  set here [dict get $::place $sink]
+  set best ""
+  set best_distance 1e12
+  foreach leaf [base_leaves $clock] {
+    set output [[$leaf findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set other [$iterm getInst]
+      if {![is_flop $other]} continue
+      set there [centre_of $other]
+      set gap [distance $here $there]
+      if {$gap < $best_distance} {
+        set best_distance $gap
+        set best [list $leaf $output $other $there]
+      }
+    }
+  }
+  lassign $best leaf output other there
+  attach [$sink findITerm CLK] $output
+  dict set ::place $sink $there
+  puts "eco: [$sink getName] joins [$output getName] of [$leaf getName], beside [$other getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um from its place"
 }
 
 # a clock gate stands in for the tap buffer: it takes the tap buffer's
@@ -452,11 +512,17 @@ proc upstream {net} {
 # revision B, with its wire, brought the candidate buffer's registers 6 ps
 # later and their input hold below zero
 set ::feed_cell BUFx4f_ASAP7_75t_R
+# the feed of a group of registers drives the group's leaf buffers over its
+# span, up to 80 um of wire, where a BUFx4f slews over 120 ps at SS
+set ::root_feed_cell BUFx12f_ASAP7_75t_R
 set ::feeds {}
-proc isolate {net clock} {
+proc isolate {net clock {cell ""}} {
   set block [ord::get_db_block]
+  if {$cell eq ""} {
+    set cell $::feed_cell
+  }
   set name clkbuf_eco_feed_[incr ::leaf_count]_$clock
-  set feed [odb::dbInst_create $block [master_of $::feed_cell] $name]
+  set feed [odb::dbInst_create $block [master_of $cell] $name]
   dict set ::made $name $feed
   lappend ::clock_cells $name
   set output [odb::dbNet_create $block clknet_eco_feed_$::leaf_count\_$clock]
@@ -507,13 +573,20 @@ dict for {spec insts} $groups {
     attach [$gate findITerm CLK] $feed
     lappend ::clock_cells [$gate getName]
   }
+  if {$gate_name eq ""} {
+    set alone [outliers $sinks]
+    foreach sink $alone {
+      join_base_leaf $sink $clock
+    }
+    set sinks [lmap sink $sinks {expr {[lsearch -exact $alone $sink] >= 0 ? [continue] : $sink}}]
+  }
   if {[llength $sinks] == 0} continue
   if {$gate_name ne ""} {
     set gate [dict get $::made $gate_name]
     set root [new_net]
     attach [$gate findITerm GCLK] $root
   } else {
-    set root [isolate [nearest_tap $clock [mean_place $sinks]] $clock]
+    set root [isolate [nearest_tap $clock [mean_place $sinks]] $clock $::root_feed_cell]
   }
   set sinks [lsort -command {apply {{a b} {
     expr {[lindex [dict get $::place $a] 0] < [lindex [dict get $::place $b] 0] ? -1 : 1}
@@ -545,6 +618,19 @@ dict for {spec insts} $groups {
 proc place_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [place_of [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  error "eco: [$net getName] has no driver"
 }
 
 proc scan_next {net} {
@@ -682,17 +768,25 @@ foreach clock {clk hclk} {
     set waiting [lrange $waiting $room end]
     if {[llength $segment] == 0} continue
 
-    # the segment goes in front of the chain's flip-flop nearest it
-    set middle [mean_place $segment]
+    # the segment goes in front of the chain's flip-flop where it adds the
+    # least scan wire, taken in order of x or against it, so that no scan
+    # link of the patch runs from a far driver
     set next ""
-    set best_distance 1e12
+    set best_cost 1e15
     foreach flop $flops {
-      set gap [distance [place_of $flop] $middle]
-      if {$gap < $best_distance} {
-        set best_distance $gap
-        set next $flop
+      set here [place_of $flop]
+      set ahead [driver_place [[$flop findITerm SI] getNet]]
+      foreach candidate [list $segment [lreverse $segment]] {
+        set cost [expr {[distance $ahead [dict get $::place [lindex $candidate 0]]] \
+          + [distance [dict get $::place [lindex $candidate end]] $here] - [distance $ahead $here]}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set next $flop
+          set best_order $candidate
+        }
       }
     }
+    set segment $best_order
     set previous [[$next findITerm SI] getNet]
     foreach flop $segment {
       attach [$flop findITerm SI] $previous
@@ -704,7 +798,8 @@ foreach clock {clk hclk} {
     }
     attach [$next findITerm SI] $previous
     puts "eco: chain $chain takes [llength $segment] flip-flops in front of [$next getName],\
-      [llength $flops] -> [expr {[llength $flops] + [llength $segment]}] (at most $longest)"
+      [llength $flops] -> [expr {[llength $flops] + [llength $segment]}] (at most $longest),\
+      [format %.1f [expr {$best_cost / 1000.0}]] um of scan wire more"
   }
   if {[llength $waiting] > 0} {
     error "eco: [llength $waiting] flip-flops of $clock find no room in the chains"
@@ -939,6 +1034,12 @@ clear_wires
 # again here. The repair reads the global routes: on placement estimates it
 # took the base's routed paths at the west pins for the worst (-38 ps) and
 # left the counter, whose cells lie far apart, 375 ps short after routing
+source eco/tree_wires.tcl
+set made_set {}
+foreach inst [dict values $::made] {
+  dict set made_set $inst 1
+}
+space_long_nets $block $made_set
 global_route -end_incremental
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -1054,6 +1155,12 @@ foreach name [lsort $::removed] {
 }
 close $file
 
+source eco/tree_wires.tcl
+set made_set {}
+foreach inst [dict values $::made] {
+  dict set made_set $inst 1
+}
+space_long_nets $block $made_set
 global_route -end_incremental
 write_db $results/eco_place.odb
 source eco/tree_wires.tcl
