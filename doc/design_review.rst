@@ -79,8 +79,9 @@ Register ``TILE_CYCLES``
 Release 1.2 adds the read-only register ``TILE_CYCLES`` and sets ``ID`` bits
 15:8 to ``0x02``, carried into release 1.1's routed tops by an ECO
 (implementation plan, section Late changes by ECO). Rows E1 to E5 come from
-the review of that plan, the others are the cases that the change must
-survive; each names the test or run that covers it.
+the review of that plan, E6 from the flat timing of its first clean build,
+the others are the cases that the change must survive; each names the test
+or run that covers it.
 
 ====  ============================================  ========  =====================================================  =================================
 id    failing case                                  severity  fix                                                    covered by
@@ -94,9 +95,11 @@ E2    17 ``ahb_rdata`` bits are constants behind    serious   the ECO gives them
       tie cells with no port buffer; once they                constant-output allowances leave the configuration     (structure, electrical)
       switch, the port buffer check fails
 E3    32 counter flip-flops on one gate and 34      serious   a gate of its own and three new leaf buffers for the   sign-off of both ECO tops (clock
-      ``hclk`` flip-flops on an existing leaf                 counter, four new leaf buffers for the ``hclk``        slew, clocks), ``make
-      break the clock slew limit and move that                registers, each branch fed through a buffer of its     clock-groups``
-      leaf's registers                                        own from the tree; no existing leaf takes a load
+      ``hclk`` flip-flops on an existing leaf                 counter; three new leaf buffers fed through one        slew, clocks), ``make
+      break the clock slew limit and move that                BUFx12f for 33 ``hclk`` registers; the ``hresetn``     clock-groups``
+      leaf's registers                                        sample, with no other new register within 40 um,
+                                                              joins the leaf net of the base register nearest it
+                                                              (one load more on that leaf)
 E4    revision B's hold (+1.6 ps) and port          serious   wires of nets that only gain pins are kept and the     whole runs of both ECO tops, the
       registers (29.1 ps) have no room for a                  clock tree's wide nets fixed while the router runs,    goals of no slack more than 2 ps
       router that moves untouched wires or a                  base cells are locked and held in every repair, new    below release 1.1's, ``make
@@ -107,6 +110,10 @@ E5    ``rst_n`` falls between a tile's final beat   serious   the core's count h
       and ``DONE``: the core reset clears the                 next start edge, so ``DONE`` = 1 always comes with     each cycle from the one before
       held count before the fabric side takes it,             its own tile's count; a reset within a cycle of the    the final beat to eight after
       and ``DONE`` = 1 reads 0 or a mix of bits               end edge may lose ``DONE`` and the count together      it)
+E6    a new net on the track beside a clock trunk   serious   new nets whose pins lie over 50 um apart are routed    ``make flat-timing`` (mean
+      adds coupling: a scan link of revision B                at twice the layers' spacing                           arrival of each level at each
+      brought two lanes' clock 2 to 4 ps later,                                                                      corner)
+      past the plan's arrival band at FF
 T1    the count is a cycle off the edges that the   serious   cleared at the start edge (the offset table copy),     bench, every tile of every run
       manual defines                                          one more at every later edge up to the final beat's    against its own edge count; unit
                                                                                                                      bench ``run_tile_control``

@@ -811,19 +811,24 @@ Where new cells go
   1.2", picture ``runs/rau_eco_region.png``).
 
 Clock and scan of the new registers
-  The 34 new ``hclk`` registers hang on four new leaf buffers of up to 11 loads,
-  fed from the tap of the nearest ``hclk`` leaf buffer. The counter's 32
+  Of the 34 new ``hclk`` registers, 33 hang on three new leaf buffers of 11
+  loads, fed through one BUFx12f from the tap of the nearest ``hclk`` leaf
+  buffer. The ``hresetn`` sample has no other new register within 40 um: it
+  joins the leaf net of the base register nearest it (``u_ahb.phase_write``
+  in revision A, ``u_ahb.phase_valid`` in B) and stands beside it, so that
+  leaf takes one load more and the sample comes with the registers there,
+  with no long wire of its own. The counter's 32
   registers sit behind their own clock gate (``u_tile.u_count_cg``, enabled
   while a tile starts or runs and in reset, with ``scan_en`` on its test
   enable) and three new leaf buffers below it. The gate adds a stage to the
   tree, so it is fed from the tree ahead of the nearest tap and moved up
   one buffer at a time until its registers arrive within a few ps of the
-  ``clk`` registers within 60 um. No existing leaf takes a new load. The new
-  flip-flops join the chains of their clock nearest them, each ``clk`` chain
-  filled up to ``ceil(N / 3)`` of the new total (1,400, 1,400 and 1,399) and
-  the ``hclk`` chain to 233, in front of the chain register nearest them;
-  no port is added, and the scan flush reads the new order from the final
-  netlist.
+  ``clk`` registers within 60 um. The new flip-flops join the chains of
+  their clock nearest them, each ``clk`` chain filled up to ``ceil(N / 3)``
+  of the new total (1,400, 1,400 and 1,399) and the ``hclk`` chain to 233.
+  Each chain's share goes in front of the chain register where it adds the
+  least scan wire, in order of x or against it; no port is added, and the
+  scan flush reads the new order from the final netlist.
 
 Repair and routing
   Every base cell and every net that touches no new cell is held while the
@@ -833,8 +838,11 @@ Repair and routing
   old wires are removed, and the stock detailed router finishes. The clock
   tree's wide nets (those with a non-default rule) that touch no new cell
   are fixed while the router runs, since it moved revision B's clock root
-  otherwise; other wires may move where the router needs the room, and the
-  run record lists the nets rerouted and the paths whose slack moved.
+  otherwise. New nets whose pins lie over 50 um apart are routed at twice
+  the layers' spacing (rule ``eco_long``), so that none runs for long on the
+  track beside a clock trunk. Other wires may move where the router needs
+  the room, and the run record lists the nets rerouted and the paths whose
+  slack moved.
 
 A metal-only change
   No level holds spare cells, so a change after the base layers are fixed
