@@ -806,8 +806,8 @@ Where new cells go
   kept cell fixed. The router's legalizer, run on the routed database with
   the kept cells locked, left new cells over kept ones, so the ECO searches
   the sites itself. Port buffers stand at their pins. Most of the patch
-  then lies between the register block and the tile control, from x = 46
-  to 290 um and y = 97 to 192 um in revision A (run record "ECO of release
+  then lies between the register block and the tile control, from x = 62
+  to 290 um and y = 97 to 191 um in revision A (run record "ECO of release
   1.2", picture ``runs/rau_eco_region.png``).
 
 Clock and scan of the new registers

@@ -5,7 +5,7 @@ Release 1.2 adds ``TILE_CYCLES`` at ``0x00C`` and ``ID`` revision ``0x02``
 to the top level, and mends the AHB-Lite slave's wait state after
 ``hresetn``, as one ECO on release 1.1's routed tops (implementation plan,
 section Late changes by ECO). This record gives the base, the patch, the
-attempts on the way and the figures of the clean build.
+attempts on the way and the figures of the builds at 8e48781 and 2961813.
 
 Base
 ----
@@ -90,6 +90,11 @@ electrical checks, no whole run)                                                
 6: as 5, with the clock tree's wide nets that touch    +15.7 / +15.7    +21.9 / +0.7     the clock of the hresetn sample
 no new cell fixed while the router runs (the clean                                       (clocks check, both tops); B's lanes
 build at 8e48781)                                                                        at FF (flat timing)
+7: as 6, with the hresetn sample on the base leaf      +13.9 / +15.7    +21.1 / +0.1     none: every whole run and project
+net beside it, the new hclk leaves fed through a                                         check passed; B's hold is a base
+BUFx12f, scan shares placed by least wire, new nets                                      scan path 0.1 ps above zero
+over 50 um at twice the spacing (the build at
+2961813)
 =====================================================  ===============  ===============  =====================================
 
 Attempt 5 showed that the router, free to move any wire that touches no
@@ -160,10 +165,9 @@ shift       slow        +339.2 / +51.2         +452.6 / +56.3
 shift       fast        +627.0 / +20.6         +692.1 / +25.4
 ==========  ==========  =====================  =====================
 
-The patched region of revision A, framed on the 90% of the cells that the
-ECO added (the picture does not mark them), is ``runs/rau_eco_region.png``
-(``make eco-picture``; revision B in ``runs/rau_b_eco_region.png``): most of
-the patch lies from x = 56 to 290 um and y = 97 to 191 um in A (55 to 283
+The patched region, framed on the 90% of the cells that the ECO added
+(``make eco-picture``, whose pictures under ``runs/`` now show the build at
+2961813), lay from x = 56 to 290 um and y = 97 to 191 um in A (55 to 283
 and 92 to 192 um in B), between the register block and the tile control,
 with the port buffers at the west pins.
 
@@ -209,3 +213,100 @@ than the added cells' own share (0.203 against 0.155 mW in A, 0.182
 against 0.132 mW in B; ``make eco-power``), and the power table by group,
 which takes only runs that passed (``make power-groups``: ``rau-a ... verdict
 FAIL, not PASS``). The release runs were not run.
+
+Build at 2961813
+----------------
+
+Attempt 7 mends the three misses of the build at 8e48781 in the ECO stage
+alone (``eco/patch_top.tcl``, ``eco/tree_wires.tcl``):
+
+- The ``hresetn`` sample has no other new register within 40 um, so it
+  gets no leaf buffer of its own: it joins ``clknet_leaf_0_hclk``, the leaf
+  net of the base register nearest it (``u_ahb.phase_write`` in A, 22.2 um
+  from its place; ``u_ahb.phase_valid`` in B, 91.2 um), and stands beside
+  that register. The other 33 new ``hclk`` registers hang on three leaf
+  buffers of 11 loads, whose feed is now a BUFx12f: at BUFx4f its output
+  slewed 127 ps at SS over 80 um of wire (the open timer on sign-off's SS
+  extraction of the 8e48781 layout of A), and the registers came 85 to 90
+  ps after the hclk port registers' mean.
+- Each chain's share of new flip-flops goes in front of the chain register
+  where it adds the least scan wire. ``clk`` chain 0 has no register near
+  the counter, so its share of 10 adds 59.5 um of scan wire in A and
+  283.3 um in B, the least that the chain allows.
+- New nets whose pins lie over 50 um apart take the rule ``eco_long``
+  (twice the layers' spacing): 112 and 18 nets in A's two global routes,
+  92 and 15 in B's. In the 8e48781 layout of B, such a net (a scan link
+  from ``u_grant.recorded[0]`` to ``u_tile.tile_cycles[12]``, repaired with
+  two buffers) ran 18 um on the M6 track beside the clock trunk at the
+  south edge. The extraction now gives the trunk nets ``clk_trunk_116183``
+  and ``clk_trunk_216184`` 13.26 and 23.80 fF, release 1.1's own figures.
+
+The development runs of both tops gave the same final DEFs as the build
+(equal checksums). The build ran in the checkout of the clean build at
+8e48781 with its build folder kept: ``git pull`` to 2961813, then ``make
+signoff`` from 11:47 on 2026-12-27. The partitions and the base were up to
+date by content and were not rebuilt; both ECO tops were made again from
+11:47 to 12:07, and the whole runs took 185 minutes. Revision B's top run
+was stopped at about 13:09 by the machine's memory limit (the kernel ended
+its main process at 13 GB) while two development sign-off runs shared the
+machine, so ``make signoff`` ended with exit status 2. That run was made
+again with ``make signoff``'s own command in the same checkout (13:18 to
+15:23, 7 cores); the project checks ran from 15:12 to 15:36 by their own
+make targets.
+
+=======================================  =======================  =======================
+figure (whole runs)                      revision A               revision B
+=======================================  =======================  =======================
+verdict                                  SIGNOFF PASS, 30 checks  SIGNOFF PASS, 30 checks
+worst setup at SS, ps                    +12.3 -> +13.9           +17.7 -> +21.1
+worst hold, ps                           +15.7 -> +15.7           +1.6 -> +0.1
+cells added, removed, resized, moved     710, 174, 0, 0           635, 158, 0, 0
+nets rerouted                            3,928                    3,329
+placed cells                             27,518                   24,876
+cell area, um2                           4,017.8 -> 4,082.4       3,552.7 -> 3,611.3
+wire length, um                          684,257 -> 708,317       673,769 -> 694,724
+workload power of the block, mW          239.503 -> 239.694       238.834 -> 238.999
+power of the added cells, mW             0.150                    0.128
+hclk port registers from their mean      67.5 ps                  30.9 ps
+(SS; sign-off's limit 100 ps)
+clock pins' worst slew at TT, ps         44.0                     41.4
+port registers from their mean, ps       26.8 -> 23.9             29.1 -> 26.7
+=======================================  =======================  =======================
+
+Revision B's worst hold is a base scan path, from
+``u_candidate.g_chunk[2].word[17]`` to ``u_core_reset.released``, at FF in
+both modes; release 1.1 had +1.6 ps there.
+
+The new paths' own worst slack (``make eco-new-paths``):
+
+==========  ==========  =====================  =====================
+mode        corner      revision A setup/hold  revision B setup/hold
+==========  ==========  =====================  =====================
+func        slow        +26.4 / +66.5          +70.3 / +65.7
+func        fast        +231.4 / +27.9         +316.2 / +21.2
+shift       slow        +317.8 / +66.5         +471.0 / +65.7
+shift       fast        +619.7 / +27.9         +698.9 / +21.2
+==========  ==========  =====================  =====================
+
+Project checks of the same checkout, all passed: the partitions equal
+release 1.1's (three DEF checksums), ``make measure`` and the scan flush,
+known-output and layout checks in both revisions (chains of 1,399, 1,400,
+1,400 on ``clk`` and 233 on ``hclk``), the lane identity, the flat drop
+(A 1.41% / 1.49%, B 1.57% / 1.74% of VDD / VSS), the clock groups (port
+registers within 23.9 ps in A and 26.7 ps in B of their mean) and flat
+timing, 22 of 22 items. Revision B's lanes at FF now come 328.5, 325.1,
+324.2 and 323.3 ps against the bound of 330 ps (release 1.1: 328.3 ps for
+``u_lane0``).
+
+``make eco-power`` still misses: the block's workload power rose by 0.191
+mW in A against the added cells' 0.150 mW, and by 0.165 mW in B against
+0.128 mW. ``make power-groups`` now gives the table by group for both tops
+(totals 239.694 and 238.999 mW). The picture of the patched region is
+``runs/rau_eco_region.png`` (revision B: ``runs/rau_b_eco_region.png``),
+framed on 90% of the added cells: x = 62 to 290 um and y = 97 to 191 um in
+A, 60 to 283 and 92 to 194 um in B. ``make integration-figures`` stopped on
+the tops' runs (``rau-a: 2 inputs of the run end in rau/final.def``: the
+ECO run reads both the base's and the top's final DEF), so
+``doc/integration_figures.rst`` still gives release 1.1's runs.
+The release runs were not run.
+

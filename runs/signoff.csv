@@ -3,38 +3,38 @@ rau-a,bench_lane_products,4
 rau-a,bench_tile_cycles,65876
 rau-a,bench_tile_end_ns,59954.7
 rau-a,bench_tile_start_ns,1193.3
-rau-a,cell_area_um2,4083.77
+rau-a,cell_area_um2,4082.36
 rau-a,core_area_um2,156921
 rau-a,die_area_um2,158917
 rau-a,excepted_endpoints,888
 rau-a,exceptions,16
-rau-a,hold_slack_ns,0.015693
+rau-a,hold_slack_ns,0.015696
 rau-a,max_delays_ns,0.8928
 rau-a,period_ns,0.8928
-rau-a,power_mw,239.706
-rau-a,setup_slack_ns,0.015747
+rau-a,power_mw,239.694
+rau-a,setup_slack_ns,0.013903
 rau-a,synth_cells,10697
 rau-a,tile_cycles_per_8_products,32938
 rau-a,timed_endpoints,21827
-rau-a,wire_length_um,706038
+rau-a,wire_length_um,708317
 rau-b,bench_lane_products,4
 rau-b,bench_tile_cycles,65876
 rau-b,bench_tile_end_ns,59954.7
 rau-b,bench_tile_start_ns,1193.3
-rau-b,cell_area_um2,3614.31
+rau-b,cell_area_um2,3611.29
 rau-b,core_area_um2,150524
 rau-b,die_area_um2,152500
 rau-b,excepted_endpoints,888
 rau-b,exceptions,16
-rau-b,hold_slack_ns,0.000662
+rau-b,hold_slack_ns,9.9e-05
 rau-b,max_delays_ns,0.8928
 rau-b,period_ns,0.8928
-rau-b,power_mw,239.016
-rau-b,setup_slack_ns,0.021876
+rau-b,power_mw,238.999
+rau-b,setup_slack_ns,0.021129
 rau-b,synth_cells,10697
 rau-b,tile_cycles_per_8_products,32938
 rau-b,timed_endpoints,21827
-rau-b,wire_length_um,692702
+rau-b,wire_length_um,694724
 rau_lane,bench_lane_products,4
 rau_lane,bench_tile_cycles,65876
 rau_lane,bench_tile_end_ns,59951.1

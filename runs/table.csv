@@ -273,3 +273,11 @@ eco,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.1,rau,b,8e48781
 eco_routed,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.1,rau,b,8e48781
 eco_repair,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.3,rau,b,8e48781
 final,13.5,199.9,0.0,0.0,1.9,2.7,0,0,3614.3,rau,b,8e48781
+eco,6.7,195.2,0.0,0.0,20.7,-13.7,0,0,4080.1,rau,a,2961813
+eco_routed,6.7,195.2,0.0,0.0,20.7,-13.7,0,0,4080.1,rau,a,2961813
+eco_repair,14.6,195.0,0.0,0.0,34.6,17.1,0,0,4082.4,rau,a,2961813
+final,14.6,195.0,0.0,0.0,34.6,17.1,0,0,4082.4,rau,a,2961813
+eco,13.9,199.6,0.0,0.0,1.9,2.3,0,0,3611.3,rau,b,2961813
+eco_routed,13.9,199.6,0.0,0.0,1.9,2.3,0,0,3611.3,rau,b,2961813
+eco_repair,13.9,199.6,0.0,0.0,1.9,2.3,0,0,3611.3,rau,b,2961813
+final,13.9,199.6,0.0,0.0,1.9,2.3,0,0,3611.3,rau,b,2961813
