@@ -37,75 +37,76 @@ this release, and the partitions are built as before. Release 1.1 (commit
 
 ## Release 1.2
 
-One `make signoff` from a clean checkout at commit 8e48781 (build folder
-empty) ran from 05:51 to 09:59 on 2026-12-27: about 71 minutes of layouts
-(the partitions, the base in a work tree of 4e5a780, both ECO tops) and
-176 minutes of whole sign-off runs. Both tops failed one check, so `make
-signoff` stopped with exit status 2 before its project checks; those ran
-next in the same checkout by their own make targets (run record "ECO of
-release 1.2"). The release runs (`signoff run --release`) were not run.
+Release 1.2's tops were built and signed off at commit 2961813, in the
+checkout of the clean build at 8e48781 (run record "ECO of release 1.2"),
+whose build folder was kept: `git pull` to 2961813, then `make signoff`
+from 11:47 on 2026-12-27. The partitions and the base were up to date by
+content and not rebuilt (`make partitions-check` and the base check
+compare their DEF checksums with release 1.1's); both ECO tops were made
+again (11:47 to 12:07). The whole runs took 185 minutes. Revision B's top
+run in `make signoff` was stopped by the machine's memory limit at about
+13:09, while development runs shared the machine, so `make signoff` ended
+with exit status 2; that run was made again by hand with `make signoff`'s
+own command in the same checkout (13:18 to 15:23), and the project checks
+ran next by their own make targets (15:12 to 15:36). The release runs
+(`signoff run --release`) were not run, and a clean `make signoff` from an
+empty build folder has not run at this commit.
 
-| level | whole sign-off at 8e48781 | excerpt |
+| level | whole sign-off at 2961813 | excerpt |
 |---|---|---|
 | `rau_lane` | SIGNOFF PASS, 28 checks | `runs/signoff_rau_lane.txt` |
 | `rau_prefix` revision A | SIGNOFF PASS, 28 checks | `runs/signoff_rau_prefix_a.txt` |
 | `rau_prefix` revision B | SIGNOFF PASS, 28 checks | `runs/signoff_rau_prefix_b.txt` |
-| `rau` revision A (ECO) | SIGNOFF FAIL, 29 checks passed; failed: clocks (the new hresetn sampling register's clock, pending) | `runs/signoff_rau_a.txt` |
-| `rau` revision B (ECO) | SIGNOFF FAIL, 29 checks passed; failed: clocks (the same register, pending) | `runs/signoff_rau_b.txt` |
+| `rau` revision A (ECO) | SIGNOFF PASS, 30 checks | `runs/signoff_rau_a.txt` |
+| `rau` revision B (ECO) | SIGNOFF PASS, 30 checks (run again by hand, above) | `runs/signoff_rau_b.txt` |
 
-Project checks of that checkout, run by their make targets after `make
-signoff` stopped: the base equal to release 1.1 (five DEF checksums and the
-stage rows), the partitions equal to release 1.1's, `make measure` and the
-scan flush, known-output and layout checks in both revisions (chains of
-1,399, 1,400, 1,400 on clk and 233 on hclk), the lane identity with the
-hand-off of both revisions, the flat drop and the clock groups passed; flat
-timing passed 21 of 22 items (revision B's lanes at FF). Figures of the whole runs are in `runs/signoff.csv` (the sign-off
-command's record of this build) and the stage rows of commit 8e48781 in
-`runs/table.csv`. `signoff/pending` holds the six failed clock items of the tops, written
-after the build (the build ran with no row).
+Project checks of that checkout, all passed: the base equal to release 1.1
+(five DEF checksums and the stage rows), the partitions equal to release
+1.1's (`make partitions-check`), `make measure` and the scan flush,
+known-output and layout checks in both revisions (chains of 1,399, 1,400,
+1,400 on clk and 233 on hclk), the lane identity with the hand-off of both
+revisions, flat timing 22 of 22, the flat drop and the clock groups.
+Figures of the whole runs are in `runs/signoff.csv` (the sign-off
+command's record of this build) and the stage rows of commit 2961813 in
+`runs/table.csv`. `signoff/pending` holds no row.
 
-| bar (release 1.2) | result, clean build at 8e48781 | source |
+| bar (release 1.2) | result at 2961813 | source |
 |---|---|---|
-| tops made only as base plus ECO | base rebuilt from 4e5a780 and equal to the release; no top stage run from the RTL | `make base`, log of `make signoff` |
-| frozen against the base: ports, pins, pin order, outline, placement, clock tree | met in both: cells added 712 / 651, removed 174 / 158 (listed), resized 0, moved 0; nets rerouted 2,999 / 1,896 | whole runs |
+| tops made only as base plus ECO | base equal to release 1.1; no top stage run from the RTL | base check, log of `make signoff` |
+| frozen against the base: ports, pins, pin order, outline, placement, clock tree | met in both: cells added 710 / 635, removed 174 / 158 (listed), resized 0, moved 0; nets rerouted 3,928 / 3,329 | whole runs |
 | equivalence with the new netlist and the new RTL | met in both | whole runs |
-| setup no more than 2 ps below release 1.1's | A +15.7 ps (+12.3); B +21.9 ps (+17.7) | whole runs |
-| hold no more than 2 ps below release 1.1's, none below zero | A +15.7 ps (+15.7), B +0.7 ps (+1.6) | whole runs |
-| port registers within 30 ps of their mean | clk: A 23.8 ps, B 26.4 ps (worst corner); hclk: the sampling register 114.6 ps (A) and 101.5 ps (B) from the mean against sign-off's 100 ps, failed (clocks, pending) | `make clock-groups` |
-| workload power up by no more than the new logic's share | missed by 0.048 and 0.050 mW: A +0.203 mW against 0.155 mW, B +0.182 mW against 0.132 mW | `make eco-power` |
-| flat timing 22 of 22 | 21 of 22: revision B's lanes at FF, 332.3 ps (`u_lane0`) and 330.7 ps (`u_lane1`) against 330 ps; within the bound at SS | `make flat-timing` |
+| setup no more than 2 ps below release 1.1's | A +13.9 ps (+12.3); B +21.1 ps (+17.7) | whole runs |
+| hold no more than 2 ps below release 1.1's, none below zero | A +15.7 ps (+15.7); B +0.1 ps (+1.6), a base scan path into `u_core_reset.released` | whole runs |
+| port registers within 30 ps of their mean | A 23.9 ps, B 26.7 ps (worst corner); the hclk port registers within 67.5 ps (A) and 30.9 ps (B) of their mean at SS, against sign-off's 100 ps | `make clock-groups`, whole runs |
+| workload power up by no more than the new logic's share | missed by 0.041 and 0.037 mW: A +0.191 mW against 0.150 mW, B +0.165 mW against 0.128 mW | `make eco-power` |
+| flat timing 22 of 22 | 22 of 22; revision B's lanes at FF 328.5 ps at most against 330 ps | `make flat-timing` |
 | new scan chains within their planned length | clk 1,399, 1,400, 1,400; hclk 233 (ceil(N/C)) | scan flush, layout check |
 | AHB-Lite slave: no transfer taken while `hresetn` is low | met: bench `rst_fabric` on the RTL and on both netlists (gatesim); the sampling register's crossing listed with its reason | whole runs |
 
-| figure | release 1.1 (4e5a780) | release 1.2 (8e48781) |
+| figure | release 1.1 (4e5a780) | release 1.2 (2961813) |
 |---|---|---|
 | register map | `ID` bits 15:8 `0x01`, `0x00C` unmapped | `ID` bits 15:8 `0x02`, `TILE_CYCLES` at `0x00C` |
-| top A: cell area | 4,017.8 um2 | 4,083.8 um2 |
-| top B: cell area | 3,552.7 um2 | 3,614.3 um2 |
-| top A / B wire length, um | 684,257 / 673,769 | 706,038 / 692,702 |
-| block power A / B, mW | 239.503 / 238.834 | 239.706 / 239.016 |
-| top A setup / hold, ps | +12.3 / +15.7 | +15.7 / +15.7 |
-| top B setup / hold, ps | +17.7 / +1.6 | +21.9 / +0.7 |
+| top A: cell area | 4,017.8 um2 | 4,082.4 um2 |
+| top B: cell area | 3,552.7 um2 | 3,611.3 um2 |
+| top A / B wire length, um | 684,257 / 673,769 | 708,317 / 694,724 |
+| block power A / B, mW | 239.503 / 238.834 | 239.694 / 238.999 |
+| top A setup / hold, ps | +12.3 / +15.7 | +13.9 / +15.7 |
+| top B setup / hold, ps | +17.7 / +1.6 | +21.1 / +0.1 |
 | flat drop A / B, % VDD | 1.41 / 1.57 | 1.41 / 1.57 |
 | partitions | | equal to release 1.1 (DEF checksums) |
 
 Open at release 1.2:
 
-- The release runs of the clean checkout at 8e48781 have not run, so
-  release 1.1 stays the signed-off release.
-- Both tops fail sign-off's clocks check on the new `hresetn` sampling
-  register's clock pin: slew at TT 70.8 ps (A) and 87.4 ps (B) against 60
-  ps, and 114.6 ps (A) and 101.5 ps (B) from the hclk port registers' mean
-  at SS against 100 ps. The ECO shares the new hclk registers among leaf
-  buffers in order of x alone, so the register, which stands by the west
-  pins, ends a long wire. Six pending rows; the mend is a grouping by
-  distance with a leaf buffer near the register, then a new clean build.
-- Revision B's lanes at FF, 332.3 and 330.7 ps against the flat arrival
-  bound of 330 ps: their clock path keeps release 1.1's wires, and its
-  trunk nets carry 3.6 to 3.7 fF more from new wires beside them.
+- The release runs and a clean `make signoff` from an empty build folder
+  have not run at 2961813, so release 1.1 stays the signed-off release.
+- Revision B's worst hold is +0.1 ps at FF, on a base scan path into
+  `u_core_reset.released` (release 1.1: +1.6 ps); the bar holds, with
+  nothing to spare.
 - Both tops' workload power rose by more than the added cells' own power
-  (0.048 and 0.050 mW over), and `make power-groups` takes only runs that
-  passed, so this build has no power table by group.
+  (0.041 and 0.037 mW over).
+- `make integration-figures` stops on the ECO tops' runs, which read two
+  files that end in `rau/final.def` (the base's and the top's), so
+  `doc/integration_figures.rst` still gives release 1.1's runs.
 - The AHB-Lite slave reads `hresetn` through one sampling register, since
   the decision falls in the cycle after the address edge; sign-off lists
   that crossing as scheme other, on its reason, and does not verify its
