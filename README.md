@@ -45,7 +45,7 @@ content and not rebuilt (`make partitions-check` and the base check
 compare their DEF checksums with release 1.1's); both ECO tops were made
 again (11:47 to 12:07). The whole runs took 185 minutes. Revision B's top
 run in `make signoff` was stopped by the machine's memory limit at about
-13:09, while development runs shared the machine, so `make signoff` ended
+13:09, while development runs used the same machine, so `make signoff` ended
 with exit status 2; that run was made again by hand with `make signoff`'s
 own command in the same checkout (13:18 to 15:23), and the project checks
 ran next by their own make targets (15:12 to 15:36). The release runs
