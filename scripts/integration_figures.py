@@ -226,12 +226,16 @@ def verify_file(run, path):
     path = Path(path)
     tail = "/".join(path.parts[-2:])
     keys = [key for key in run.inputs if key == tail or key.endswith("/" + tail)]
-    if len(keys) != 1:
-        raise Failure(f"{run.name}: {len(keys)} inputs of the run end in {tail}")
+    if not keys:
+        raise Failure(f"{run.name}: no input of the run ends in {tail}")
     if not path.is_file():
         raise Failure(f"{run.name}: no file {path}")
-    if sha256(path) != run.inputs[keys[0]]:
-        raise Failure(f"{run.name}: {path} is not the {keys[0]} that the run read")
+    # an ECO run reads its base's layout as well as its own, under the same
+    # last two parts of the path: the content tells which one was measured
+    digest = sha256(path)
+    read = [key for key in keys if run.inputs[key] == digest]
+    if len(read) != 1:
+        raise Failure(f"{run.name}: {path} is not the {' or '.join(keys)} that the run read")
 
 
 # the project's own measurements and the flat analyses

@@ -1,8 +1,8 @@
 #!/bin/sh
-# the figures of five small runs, then the same with a run missing, a
-# report section missing, lines that can't be read, a layout that the run
-# did not read and an input that differs from the commit, each of which
-# must stop it
+# the figures of five small runs and of the same with a run that also read
+# its base's layout, then the same with a run missing, a report section
+# missing, lines that can't be read, a layout that the run did not read and
+# an input that differs from the commit, each of which must stop it
 cases=tests/cases/integration_figures
 work=${TMPDIR:-/tmp}/integration_figures_test.$$
 mkdir -p $work
@@ -100,6 +100,15 @@ run
 status=$?
 stopped $status 'summary.txt:[0-9]*: cannot read the line'
 check $? "flat summary unread: exit $status"
+
+# an ECO run that also read its base's layout, whose path ends as its own
+fresh
+python3 -c "import json, sys; path = sys.argv[1]; report = json.load(open(path)); report['inputs']['build/base/tree/build/rau/final.def'] = '0' * 64; json.dump(report, open(path, 'w'))" \
+  $work/case/signoff/rau-a/report.json
+run
+status=$?
+[ $status = 0 ] && [ -e $work/out.rst ]
+check $? "run that read its base's layout too: exit $status"
 
 # a layout changed after its run, and an input that differs from the commit
 fresh
