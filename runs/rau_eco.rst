@@ -307,6 +307,9 @@ framed on 90% of the added cells: x = 62 to 290 um and y = 97 to 191 um in
 A, 60 to 283 and 92 to 194 um in B. ``make integration-figures`` stopped on
 the tops' runs (``rau-a: 2 inputs of the run end in rau/final.def``: the
 ECO run reads both the base's and the top's final DEF), so
-``doc/integration_figures.rst`` still gives release 1.1's runs.
+``doc/integration_figures.rst`` still gives release 1.1's runs. The script
+now takes the input whose content the measured file has; run by hand on
+this build folder after that change, it wrote the figures of all five runs
+at 2961813.
 The release runs were not run.
 

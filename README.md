@@ -104,9 +104,11 @@ Open at release 1.2:
   nothing to spare.
 - Both tops' workload power rose by more than the added cells' own power
   (0.041 and 0.037 mW over).
-- `make integration-figures` stops on the ECO tops' runs, which read two
-  files that end in `rau/final.def` (the base's and the top's), so
-  `doc/integration_figures.rst` still gives release 1.1's runs.
+- `doc/integration_figures.rst` still gives release 1.1's runs. `make
+  integration-figures` stopped on the ECO tops' runs at 2961813, which read
+  two files that end in `rau/final.def` (the base's and the top's); the
+  script now tells them apart by content (a later commit, with a test
+  case), and the release build is to write the file again.
 - The AHB-Lite slave reads `hresetn` through one sampling register, since
   the decision falls in the cycle after the address edge; sign-off lists
   that crossing as scheme other, on its reason, and does not verify its
