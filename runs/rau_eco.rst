@@ -246,13 +246,14 @@ The development runs of both tops gave the same final DEFs as the build
 8e48781 with its build folder kept: ``git pull`` to 2961813, then ``make
 signoff`` from 11:47 on 2026-12-27. The partitions and the base were up to
 date by content and were not rebuilt; both ECO tops were made again from
-11:47 to 12:07, and the whole runs took 185 minutes. Revision B's top run
+11:47 to 12:07, and ``make signoff``'s whole runs took 185 minutes, to the
+end of revision A's top run. Revision B's top run
 was stopped at about 13:09 by the machine's memory limit (the kernel ended
 its main process at 13 GB) while two development sign-off runs used the same
 machine, so ``make signoff`` ended with exit status 2. That run was made
 again with ``make signoff``'s own command in the same checkout (13:18 to
 15:23, 7 cores); the project checks ran from 15:12 to 15:36 by their own
-make targets.
+make targets, the flat drop after revision B's run.
 
 =======================================  =======================  =======================
 figure (whole runs)                      revision A               revision B

@@ -43,12 +43,14 @@ whose build folder was kept: `git pull` to 2961813, then `make signoff`
 from 11:47 on 2026-12-27. The partitions and the base were up to date by
 content and not rebuilt (`make partitions-check` and the base check
 compare their DEF checksums with release 1.1's); both ECO tops were made
-again (11:47 to 12:07). The whole runs took 185 minutes. Revision B's top
+again (11:47 to 12:07). `make signoff`'s whole runs took 185 minutes, to
+the end of revision A's top run. Revision B's top
 run in `make signoff` was stopped by the machine's memory limit at about
 13:09, while development runs used the same machine, so `make signoff` ended
 with exit status 2; that run was made again by hand with `make signoff`'s
-own command in the same checkout (13:18 to 15:23), and the project checks
-ran next by their own make targets (15:12 to 15:36). The release runs
+own command in the same checkout (13:18 to 15:23). The project checks
+ran by their own make targets from 15:12 to 15:36, the flat drop after
+revision B's run. The release runs
 (`signoff run --release`) were not run, and a clean `make signoff` from an
 empty build folder has not run at this commit.
 
